@@ -47,7 +47,7 @@ if { [llength $sram_clock] != 11 } {
 # CLOCK GATE COPIES BY LOCATION
 # A context bank's registers spread over half the die, and the builder grew four buffer levels
 # below each gate. Each gate (the divider aside, since axil_clk is defined on its output) is
-# copied once for every group of at most 24 of its registers, split by location, and the copy
+# copied once for every group of at most 16 of its registers, split by location, and the copy
 # is placed among them. The copies keep the enable and test enable of their original, so the
 # function is unchanged. The builder's tree below each copy is removed after the tree, so the
 # copy drives its registers directly and stands where a leaf buffer would.
@@ -89,7 +89,7 @@ foreach inst [$block getInsts] {
     lassign [$iterm getAvgXY] found x y
     lappend members [list $iterm $x $y]
   }
-  set groups [split_by_location $members 24]
+  set groups [split_by_location $members 16]
   foreach group [lrange $groups 1 end] {
     set count [llength $group]
     set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_copy_$copy_index]
@@ -123,12 +123,14 @@ foreach inst [$block getInsts] {
   $inst setLocation [expr { $x / [llength $group] }] [expr { $y / [llength $group] }]
   lappend gate_copies $inst
 }
-# An ICGx4 took 60 ps into 24 loads, so the larger copies get the ICGx8DC.
+# Copies of 24 registers on an ICGx8DC and of 9 to 16 on an ICGx4 gave clock pins up to 78 ps
+# of slew at TT, over the 60 ps limit, so groups stop at 16 and every copy over 8 loads gets
+# the ICGx8DC.
 foreach copy $gate_copies {
   set loads [expr { [llength [[[$copy findITerm GCLK] getNet] getITerms]] - 1 }]
-  if { $loads > 16 } {
+  if { $loads > 8 } {
     $copy swapMaster [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_$first_vt]
-  } elseif { $loads > 8 } {
+  } elseif { $loads > 3 } {
     $copy swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_$first_vt]
   }
 }
@@ -182,7 +184,7 @@ if { [llength $padding] > 0 } {
 }
 
 # SRAM CLOCK PINS ON THE REGISTER TREE
-# Each SRAM gets a leaf buffer of its own beside its clock pin, fed from the net above the
+# Each SRAM gets a leaf buffer of its own on the way to its clock pin, fed from the net above the
 # nearest leaf that clocks registers on the same clock net. The SRAM then sits one buffer
 # below that level, like the registers around it, and no long wire is added to a loaded
 # leaf. Clock gates end the search, so an SRAM never hangs behind a gate.
@@ -390,16 +392,93 @@ while { [llength $pending] > 0 } {
 }
 summary "gate tree cells removed   %8d" $gate_tree_cells
 
-# The builder's register root only repeats its H-tree root beside it.
-set register_net [[$register_root findITerm Y] getNet]
-foreach load [$register_net getITerms] {
-  if { [$load isInputSignal] } {
-    $load disconnect
-    $load connect $drive_net
+# The builder's register root only repeats its H-tree root beside it, and that root repeats the
+# trunk once more. Both go, so the trunk repeater drives the first-level buffers.
+proc splice_out { inst drive_net } {
+  set output [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach load [$output getITerms] {
+    if { [$load isInputSignal] } {
+      $load disconnect
+      $load connect $drive_net
+      lappend loads [$load getInst]
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  return $loads
+}
+set spliced 0
+foreach tree_root [splice_out $register_root $drive_net] {
+  if { [is_tree_buffer $tree_root] } {
+    splice_out $tree_root $drive_net
+    incr spliced
   }
 }
-odb::dbInst_destroy $register_root
-odb::dbNet_destroy $register_net
+if { $spliced != 1 } {
+  error "expected one H-tree root below the register root, found $spliced"
+}
+
+# A buffer above the leaves with more than six loads gets a twin, and each takes the half of
+# the loads on its side.
+set twins 0
+set pending [list $drive_net]
+while { [llength $pending] > 0 } {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { ![$iterm isInputSignal] || ![is_tree_buffer $inst] } {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if { $output eq "NULL" } {
+      continue
+    }
+    set members {}
+    set drives_buffers 1
+    foreach load [$output getITerms] {
+      if { [$load isInputSignal] } {
+        if { ![is_tree_buffer [$load getInst]] } {
+          set drives_buffers 0
+        }
+        lassign [[$load getInst] getLocation] x y
+        lappend members [list $load $x $y]
+      }
+    }
+    if { !$drives_buffers } {
+      continue
+    }
+    lappend pending $output
+    if { [llength $members] <= 6 } {
+      continue
+    }
+    lassign [split_by_location $members [expr { ([llength $members] + 1) / 2 }]] first second
+    set twin [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_$first_vt] clk_tree_twin_$twins]
+    set twin_net [odb::dbNet_create $block clk_tree_twin_net_$twins]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect $net
+    [$twin findITerm Y] connect $twin_net
+    foreach {buffer group} [list $inst $first $twin $second] {
+      set x 0
+      set y 0
+      foreach member $group {
+        lassign $member load member_x member_y
+        if { $buffer eq $twin } {
+          $load disconnect
+          $load connect $twin_net
+        }
+        incr x $member_x
+        incr y $member_y
+      }
+      $buffer setLocation [expr { $x / [llength $group] }] [expr { $y / [llength $group] }]
+      $buffer setPlacementStatus PLACED
+    }
+    lappend pending $twin_net
+    incr twins
+  }
+}
+summary "tree buffer twins          %8d" $twins
 
 # Branch buffers are the drivers of the nets that feed the register leaf buffers.
 set branch_buffers {}
@@ -554,13 +633,15 @@ foreach entry $sram_clock {
       set feed [$iterm getNet]
     }
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_$first_vt] sram_clkbuf_$sram_index]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_$first_vt] sram_clkbuf_$sram_index]
   set leaf [odb::dbNet_create $block sram_clknet_$sram_index]
   $leaf setSigType CLOCK
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $leaf
   [$inst findITerm clk] connect $leaf
-  $buffer setLocation [expr { round($pin_x) }] [expr { round($pin_y) }]
+  # Halfway between the driver above and the pin, the buffer splits the long wire in two.
+  lassign [[leaf_driver $feed] getLocation] feed_x feed_y
+  $buffer setLocation [expr { round(($feed_x + $pin_x) / 2) }] [expr { round(($feed_y + $pin_y) / 2) }]
   $buffer setPlacementStatus PLACED
   puts $hung [format "%-40s %-44s %-44s %8.1f" [$inst getName] [$best getName] [$feed getName] [expr { $best_distance / double($dbu) }]]
   incr sram_index

@@ -61,36 +61,14 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# FIRST RESET STAGES AT THEIR PINS
-# Placement pulled the first stage of each reset pipeline towards its loads, up to 155 um from
-# the pin, so the port path had little setup slack left for the delay cells that its hold needs.
-# The first stages, and the gate that merges the two resets, move beside the reset pins at the
-# south edge; legalisation below finds their sites.
-set dbu [$block getDefUnits]
-set moved_first_stages 0
-foreach {pipe port} {u_core_reset rst_n u_axil_reset axil_rst_n u_both_reset axil_rst_n} {
-  set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
-  set x [expr { [$pin_box xMin] + 4 * $dbu }]
-  set y [expr { [$pin_box yMax] + 3 * $dbu }]
-  set stage [$block findInst "$pipe.stage\\\[0\\\]\$_DFF_P_"]
-  if { $stage eq "NULL" } {
-    error "no first stage found for $pipe"
-  }
-  $stage setLocation $x $y
-  incr moved_first_stages
-  foreach iterm [[[$stage findITerm D] getNet] getITerms] {
-    if { [$iterm isOutputSignal] } {
-      [$iterm getInst] setLocation $x $y
-    }
-  }
-}
-summary "first reset stages moved  %8d" $moved_first_stages
+# Extracted wires left a few long nets over the 320 ps slew limit at SS, so the electrical
+# repair runs with a margin ahead of the timing repair.
+repair_design -slew_margin 15 -cap_margin 10
 
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 5
 set hold_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 5 -setup_margin 0
-set_dont_use $hold_cells
 
 # HOLD LEFTOVERS
 # repair_timing can leave a few hold endpoints (RSZ-0064), such as reset pipeline inputs fed from
@@ -112,12 +90,19 @@ for { set round 0 } { $round < 3 } { incr round } {
   }
   set inserted 0
   foreach pin $pins {
-    # A delay cell costs about 60 ps at SS, so a pin without that much setup slack keeps its miss.
+    # An HB4 costs about 60 ps at SS and an HB1 about 30, so a pin with less setup slack than
+    # the smaller one needs keeps its miss.
     set setup_path [find_timing_paths -path_delay max -corner WC -to $pin]
-    if { [llength $setup_path] > 0 && [get_property [lindex $setup_path 0] slack] < 60.0 } {
-      continue
+    set delay_cell HB4xp67_ASAP7_75t_L
+    if { [llength $setup_path] > 0 } {
+      set setup_slack [get_property [lindex $setup_path 0] slack]
+      if { $setup_slack < 35.0 } {
+        continue
+      } elseif { $setup_slack < 60.0 } {
+        set delay_cell HB1xp67_ASAP7_75t_L
+      }
     }
-    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -net [get_nets -of_objects $pin] -load_pins $pin \
+    insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects $pin] -load_pins $pin \
       -buffer_name hold_eco_$leftover -net_name hold_eco_net_$leftover
     incr leftover
     incr inserted
@@ -127,6 +112,7 @@ for { set round 0 } { $round < 3 } { incr round } {
   }
 }
 summary "delay cells at hold leftovers %5d" $leftover
+set_dont_use $hold_cells
 
 # Cells that the repair left alone are locked, so that only new, resized and moved cells move.
 set locked {}

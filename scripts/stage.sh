@@ -32,7 +32,8 @@ digest() {
     if [ -d "$input" ]; then
       (cd "$input" && find -L . -type f -print0 | LC_ALL=C sort -z | xargs -0 -r sha256sum)
     elif [ -f "$input" ]; then
-      sha256sum "$input"
+      # The name is written relative to the checkout, so that a stamp holds in another one.
+      printf '%s  %s\n' "$(sha256sum < "$input" | cut -d' ' -f1)" "${input#$PWD/}"
     else
       echo "stage $name: missing input $input" >&2
       return 1
