@@ -44,7 +44,7 @@ ORFS_SYNTH := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*"
 
 synth: platform
-	$(STAGE) synth -i build/stamps/platform.sha -i flow/config.mk -i $(FUNC_SDC) \
+	$(STAGE) synth -i build/stamps/platform.sha -i flow/config.mk -i flow/synth/canonicalize.tcl -i $(FUNC_SDC) \
 	  $(foreach file,$(RTL_FILES),-i $(file)) -o $(SYNTH_DIR)/1_2_yosys.v -o $(SYNTH_DB) -- \
 	  $(ORFS_SYNTH) clean_synth synth
 	cp $(SYNTH_DIR)/1_2_yosys.v $(SYNTH_NETLIST)

@@ -168,20 +168,25 @@ The tree is built in ``flow/cts.tcl`` from the ``clk`` pin at the southwest corn
 builder for the register tree, with M5 wire parasitics for the clock, BUFx24 above the leaves and
 BUFx12 at the leaves, and add four steps of our own around it:
 
-- Every clock gate except the divider's is copied once for each group of at most 24 of its
+- Every clock gate except the divider's is copied once for each group of at most 16 of its
   registers, split by location, and each copy is placed among its registers. A copy keeps the
   enable and test enable of its original, so the function is unchanged (equivalence is checked at
-  sign-off). Copies with more than 8 loads are ICGx4, and those with more than 16 are ICGx8DC.
+  sign-off). Copies with more than 8 loads are ICGx8DC and those with 4 to 8 are ICGx4. Groups of
+  24 had left 30 register clock pins at 78 ps of slew at TT, over the 60 ps limit.
 - A BUFx24 stands beside the pin and drives the trunk, with one BUFx24 repeater on the 175 um
-  from the pin to the builder's root. The divider's gate is fed from that repeater, which keeps
-  ``axil_clk`` within its limit.
+  from the pin to the centre of the sinks. The builder's two root buffers there are removed, so
+  the repeater drives the first level of the tree. The divider's gate is fed from that repeater,
+  which keeps ``axil_clk`` within its limit.
+- Every tree buffer above the leaves is a BUFx24, and one with more than six loads gets a twin
+  that takes the half of its loads on one side.
 - The builder's own tree to the gate copies is removed. The copies hang on BUFx24 taps, at most 8
   each and grouped by location, and the taps sit at the level of the register tree's branch
   buffers, so a gated register passes as many stages as a free one. Each copy drives its
   registers directly.
 - The eleven SRAM clock pins are taken off the clock net before the tree. Afterwards each gets a
-  BUFx12 of its own beside the macro, fed from the net above the nearest register leaf, so the
-  macros are clocked like the registers around them.
+  BUFx24 of its own halfway between the macro's pin and the buffer that feeds the nearest register
+  leaf, so the macros are clocked like the registers around them.
+- The builder's double-spacing rule is taken off every net that drives a register or an SRAM.
 
 The limits are 350 ps of insertion (420 ps through the divider) and 80 ps of skew for each clock at
 every corner, measured by ``scripts/check_clock_tree.tcl``. The figures of each run are in

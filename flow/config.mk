@@ -23,8 +23,12 @@ export ADDITIONAL_LIBS = $(foreach master,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/N
 # SYNTHESIS
 # Without the kit's adder map and with Yosys's own ABC pass off, the flow's ABC speed
 # script maps the arithmetic, which gave the shorter paths on large ASAP7 blocks.
+# State registers keep their RTL encoding (-nofsm) and register arrays are mapped word by
+# word before synthesis (canonicalize.tcl), so that every flip-flop keeps its RTL name
+# and the sign-off comparison with the RTL can pair it.
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 0
-export SYNTH_ARGS = -noabc
+export SYNTH_ARGS = -noabc -nofsm
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/synth/canonicalize.tcl
 export ADDER_MAP_FILE =
 export ABC_AREA = 0
