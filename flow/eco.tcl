@@ -131,16 +131,20 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Nets on every new, resized or moved cell lose their wires and are routed again.
-set touched_nets {}
-set touched_cells 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [info exists master_before($name)] && $master_before($name) eq [[$inst getMaster] getName]
-       && $location_before($name) eq [$inst getLocation] } {
-    continue
+# Nets on every new, resized or moved cell lose their wires and are routed again, and so do
+# the nets of the cells beside them. The router found no access point for untouched pins next
+# to moved cells (DRT-1231) while their old wires stayed.
+proc destroy_wires { nets } {
+  foreach net $nets {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
   }
-  incr touched_cells
+}
+
+proc add_signal_nets { inst } {
+  global touched_nets
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
@@ -148,13 +152,54 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach net [dict values $touched_nets] {
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
+
+set dbu [$block getDefUnits]
+set bin_size [expr { 5 * $dbu }]
+set bins [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend bins "[expr { [$box xMin] / $bin_size }],[expr { [$box yMin] / $bin_size }]" $inst
+}
+
+set touched_nets {}
+set touched_cells 0
+set neighbours {}
+# Beside means within 0.5 um in the same row or the rows above and below.
+set halo_x [expr { round(0.5 * $dbu) }]
+set halo_y [expr { round(0.1 * $dbu) }]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [info exists master_before($name)] && $master_before($name) eq [[$inst getMaster] getName]
+       && $location_before($name) eq [$inst getLocation] } {
+    continue
+  }
+  incr touched_cells
+  add_signal_nets $inst
+  set box [$inst getBBox]
+  set x0 [expr { [$box xMin] - $halo_x }]
+  set y0 [expr { [$box yMin] - $halo_y }]
+  set x1 [expr { [$box xMax] + $halo_x }]
+  set y1 [expr { [$box yMax] + $halo_y }]
+  for { set bin_x [expr { $x0 / $bin_size - 1 }] } { $bin_x <= $x1 / $bin_size } { incr bin_x } {
+    for { set bin_y [expr { $y0 / $bin_size - 1 }] } { $bin_y <= $y1 / $bin_size } { incr bin_y } {
+      if { ![dict exists $bins "$bin_x,$bin_y"] } {
+        continue
+      }
+      foreach other [dict get $bins "$bin_x,$bin_y"] {
+        set other_box [$other getBBox]
+        if { [$other_box xMin] <= $x1 && [$other_box xMax] >= $x0
+             && [$other_box yMin] <= $y1 && [$other_box yMax] >= $y0 } {
+          dict set neighbours [$other getName] $other
+        }
+      }
+    }
   }
 }
-summary "ECO cells %d, nets rerouted %d" $touched_cells [dict size $touched_nets]
+foreach other [dict values $neighbours] {
+  add_signal_nets $other
+}
+destroy_wires [dict values $touched_nets]
+summary "ECO cells %d, cells beside them %d, nets rerouted %d" $touched_cells [dict size $neighbours] [dict size $touched_nets]
 
 global_route -end_incremental -congestion_report_file $out_dir/eco_congestion.rpt
 estimate_parasitics -global_routing
@@ -163,10 +208,38 @@ report_corners "ECO, global route"
 # FILL AND DETAILED ROUTE
 source $flow_dir/fill.tcl
 
-detailed_route \
-  -output_drc $out_dir/eco_drc.rpt \
-  -droute_end_iter 64 \
-  -verbose 1
+# A pin that the router still finds no access point for (DRT-1231) is named in its messages,
+# which are kept as they are printed. Its net loses its wires and the route runs again, at most
+# twice.
+for { set attempt 0 } { 1 } { incr attempt } {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $out_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  } message]
+  set log [utl::teeStringEnd]
+  if { !$failed } {
+    break
+  }
+  if { $attempt >= 2 || ![string match *DRT-1231* $message] } {
+    error "ECO detailed route: $message"
+  }
+  set retry_nets {}
+  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
+    set inst [$block findInst [string range $pin 0 [expr { [string last / $pin] - 1 }]]]
+    if { $inst eq "NULL" } {
+      error "ECO detailed route: no instance for pin $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr { [string last / $pin] + 1 }] end]] getNet]
+    if { $net ne "NULL" } {
+      lappend retry_nets $net
+    }
+  }
+  if { [llength $retry_nets] == 0 } {
+    error "ECO detailed route: $message, and no pin named in the router's messages"
+  }
+  summary "pins without access point, attempt %d: %d nets rerouted" $attempt [llength $retry_nets]
+  destroy_wires $retry_nets
+}
 
 summary "DRC markers, ECO route    %8d" [drc_markers $out_dir/eco_drc.rpt]
 summary "antenna nets, ECO route   %8d" [check_antennas -report_file $out_dir/eco_antennas.txt]
