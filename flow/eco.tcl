@@ -143,11 +143,11 @@ proc destroy_wires { nets } {
   }
 }
 
-proc add_signal_nets { inst } {
+proc add_signal_nets { inst { kept_types {POWER GROUND} } } {
   global touched_nets
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
+    if { $net ne "NULL" && [$net getSigType] ni $kept_types } {
       dict set touched_nets [$net getName] $net
     }
   }
@@ -195,8 +195,10 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# A neighbour's clock net keeps its wires. Clock nets span the die under their spacing rule,
+# and rerouted in a finished layout they left 236 violations that the router could not clear.
 foreach other [dict values $neighbours] {
-  add_signal_nets $other
+  add_signal_nets $other {POWER GROUND CLOCK}
 }
 destroy_wires [dict values $touched_nets]
 summary "ECO cells %d, cells beside them %d, nets rerouted %d" $touched_cells [dict size $neighbours] [dict size $touched_nets]
