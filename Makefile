@@ -149,7 +149,8 @@ xcheck:
 # Every check runs even when an earlier one fails, and the target fails if any of them did.
 signoff: gds views
 	status=0; \
-	  $(MAKE) --no-print-directory check-clock-tree || status=1; \
+	  $(MAKE) --no-print-directory check-clock-tree-cts || status=1; \
+	  $(MAKE) --no-print-directory check-clock-tree-route || status=1; \
 	  $(MAKE) --no-print-directory scan-shift || status=1; \
 	  $(MAKE) --no-print-directory xcheck || status=1; \
 	  signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT)/full || status=1; \
