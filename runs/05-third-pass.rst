@@ -233,7 +233,9 @@ The remaining misses are listed in ``signoff/pending``:
   netlist passes all 12 from the same seed, and run 5's synthesized netlist passed. We have not
   traced it yet. Our guess is that the reset pipelines' random start values give the divider a
   second short period, which the bench allows only once.
-- record, because ``runs/signoff.csv`` still holds run 5's figures.
+- record, because ``runs/signoff.csv`` still held run 5's figures. A second sign-off run on the same
+  database, with the stale rows removed and ``--record``, wrote the file and gave SIGNOFF OPEN: 26
+  checks pass, and gatesim and slack are open.
 
 The project's own checks on the final database: scan shift 16 of 16 chains, four-state reset check 3
 of 3, no SLVT cell in any checkpoint (161,228 instances with fill), and the clock tree check, which
