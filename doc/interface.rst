@@ -712,7 +712,8 @@ Both resets are sampled on ``clk``. An assertion must last at least 8 ``clk`` cy
 asserted and released in any order, but after power-up both must be asserted together once, since that
 sets the phase of ``axil_clk``. From then on every ``axil_clk`` period is two ``clk`` cycles, except that
 the first ``clk`` cycle in which both resets are asserted together may end on an ``axil_clk`` edge one
-``clk`` cycle after the previous one. A reset of one domain alone never changes the phase.
+``clk`` cycle after the previous one. A reset of one domain alone never changes the phase. At the first
+``clk`` edge after power-up, ``axil_phase`` still shows the power-up value of its register.
 
 .. list-table::
    :header-rows: 1

@@ -477,13 +477,16 @@ module sopris_fse_tb;
   // edge at the port. From the first edge that samples both resets low, each axil_clk edge must come two
   // clk periods after the one before. The one exception is a single edge one clk period early, allowed
   // only within the first 8 clk cycles (the shortest assertion) after an edge that samples both resets
-  // low together, because the block sees its resets through a pipeline.
+  // low together, because the block sees its resets through a pipeline. At the first clk edge after
+  // power-up axil_phase still holds its register's power-up value, which no edge has loaded, so
+  // that edge is not judged.
   real    axil_edge_time;
   real    both_reset_time;
   bit     both_reset_previous;
   bit     axil_clock_checked;
   bit     axil_short_allowed;
   int     axil_period_errors;
+  int     clk_edges_seen;
 
   initial begin
     axil_edge_time = -1.0;
@@ -492,6 +495,7 @@ module sopris_fse_tb;
     axil_clock_checked = 0;
     axil_short_allowed = 0;
     axil_period_errors = 0;
+    clk_edges_seen = 0;
   end
 
   always @(posedge clk) begin
@@ -503,12 +507,13 @@ module sopris_fse_tb;
     end
     both_reset_previous = rst_n === 1'b0 && axil_rst_n === 1'b0;
     in_window = $realtime <= both_reset_time + 8.5 * period_ns;
+    clk_edges_seen++;
 
-    if (axil_clock_checked && axil_phase !== 1'b0 && axil_phase !== 1'b1) begin
+    if (clk_edges_seen > 1 && axil_clock_checked && axil_phase !== 1'b0 && axil_phase !== 1'b1) begin
       if (!in_window)
         fail($sformatf("axil_phase is unknown at %0.3f ns", $realtime));
       axil_edge_time = -1.0;
-    end else if (axil_clock_checked && axil_phase === 1'b1) begin
+    end else if (clk_edges_seen > 1 && axil_clock_checked && axil_phase === 1'b1) begin
       real clk_periods;
       clk_periods = ($realtime - axil_edge_time) / period_ns;
       if (axil_edge_time >= 0.0 && (clk_periods < 1.999 || clk_periods > 2.001)) begin
