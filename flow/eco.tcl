@@ -66,9 +66,11 @@ global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 10
 
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 5
+# Run 6 repaired hold to 5 ps here and sign-off then read -0.34 ps at FF on two input paths. At
+# the top level a block's hold reads 4 to 6 ps worse again, so the margin is 10 ps.
 set hold_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 5 -setup_margin 0
+repair_timing -hold -hold_margin 10 -setup_margin 0
 
 # HOLD LEFTOVERS
 # repair_timing can leave a few hold endpoints (RSZ-0064), such as reset pipeline inputs fed from
