@@ -184,10 +184,12 @@ if { [llength $padding] > 0 } {
 }
 
 # SRAM CLOCK PINS ON THE REGISTER TREE
-# Each SRAM gets a leaf buffer of its own on the way to its clock pin, fed from the net above the
-# nearest leaf that clocks registers on the same clock net. The SRAM then sits one buffer
-# below that level, like the registers around it, and no long wire is added to a loaded
-# leaf. Clock gates end the search, so an SRAM never hangs behind a gate.
+# Each SRAM gets a buffer of its own on the way to its clock pin, fed from the net above the
+# nearest leaf that clocks registers on the same clock net. An SRAM more than 20 um from that
+# leaf is fed one level higher, from the net that feeds the branch buffer, and so passes one
+# stage fewer than a register, which its 29 fF pin and the long wire make up for. Fed at the
+# branch level, such SRAMs were the latest sinks, 20 ps behind the latest register. Clock gates
+# end the search, so an SRAM never hangs behind a gate.
 proc is_tree_buffer { inst } {
   return [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]
 }
@@ -340,10 +342,8 @@ summary "cells removed below the copies %8d" $below_copies
 
 # GATE COPIES ON THE REGISTER TREE
 # The builder put the gate copies on a tree of their own beside the register tree, and its wide
-# last levels left gated registers up to 70 ps behind free ones. That tree is removed. Every
-# copy hangs on a BUFx24 tap, a few copies each by location, and the taps stand at the level of
-# the register tree's branch buffers, so a gated register passes tap and gate where a free one
-# passes branch and leaf buffer.
+# last levels left gated registers up to 70 ps behind free ones. That tree is removed, and the
+# copies hang on the register tree below.
 set register_root {}
 set gate_tree_roots {}
 foreach iterm [$drive_net getITerms] {
@@ -419,54 +419,119 @@ if { $spliced != 1 } {
   error "expected one H-tree root below the register root, found $spliced"
 }
 
-# A buffer above the leaves with more than six loads gets a twin, and each takes the half of
-# the loads on its side.
-set twins 0
-set pending [list $drive_net]
+# GATE COPIES AS LEAVES
+# A gate copy drives its registers as a leaf buffer drives its own, so it hangs on the net that
+# feeds the nearest register leaf buffer, and a gated register passes as many stages as a free
+# one. The nets above the leaves are then split, deepest level first: a tree buffer with more
+# than 10 loads gets siblings on its input net, each taking the loads on its side, so the level
+# above carries the new siblings in turn. Every buffer then stands at the centre of its loads.
+# BUFx24 taps with drivers of their own in place of this left gated registers 90 ps behind free
+# ones (run 6), and fanouts of 6 and 8 or a split by extent gave more insertion than 10.
+set level_fanout 10
+set leaf_buffers {}
+foreach net [leaf_nets $drive_net] {
+  set leaf [leaf_driver $net]
+  if { $leaf ne "" && [is_tree_buffer $leaf] && ![string match clkload* [$leaf getName]] } {
+    lappend leaf_buffers $leaf
+  }
+}
+if { [llength $leaf_buffers] == 0 } {
+  error "no register leaf buffers found"
+}
+foreach gate $rehung_gates {
+  lassign [[$gate findITerm CLK] getAvgXY] found x y
+  set best {}
+  set best_distance 0
+  foreach leaf $leaf_buffers {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr { abs($leaf_x - $x) + abs($leaf_y - $y) }]
+    if { $best eq "" || $distance < $best_distance } {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  [$gate findITerm CLK] connect [[$best findITerm A] getNet]
+}
+
+# Depth of every tree buffer above the leaves, counted from the trunk end.
+proc loads_of { inst } {
+  set loads {}
+  set output [[$inst findITerm Y] getNet]
+  if { $output eq "NULL" } {
+    return {}
+  }
+  foreach load [$output getITerms] {
+    if { [$load isInputSignal] } {
+      lappend loads $load
+    }
+  }
+  return $loads
+}
+proc is_upper_buffer { inst } {
+  if { ![is_tree_buffer $inst] || [string match clkload* [$inst getName]] } {
+    return 0
+  }
+  set loads [loads_of $inst]
+  if { [llength $loads] == 0 } {
+    return 0
+  }
+  foreach load $loads {
+    set load_inst [$load getInst]
+    if { ![is_tree_buffer $load_inst] && ![string match ICG* [[$load_inst getMaster] getName]] } {
+      return 0
+    }
+  }
+  return 1
+}
+set by_depth [dict create]
+set pending [list [list $drive_net 1]]
+set deepest 0
 while { [llength $pending] > 0 } {
-  set net [lindex $pending 0]
+  lassign [lindex $pending 0] net depth
   set pending [lrange $pending 1 end]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if { ![$iterm isInputSignal] || ![is_tree_buffer $inst] } {
+    if { ![$iterm isInputSignal] || ![is_upper_buffer $inst] } {
       continue
     }
-    set output [[$inst findITerm Y] getNet]
-    if { $output eq "NULL" } {
-      continue
-    }
+    dict lappend by_depth $depth $inst
+    set deepest [expr { max($deepest, $depth) }]
+    lappend pending [list [[$inst findITerm Y] getNet] [expr { $depth + 1 }]]
+  }
+}
+set siblings 0
+for { set depth $deepest } { $depth >= 1 } { incr depth -1 } {
+  if { ![dict exists $by_depth $depth] } {
+    continue
+  }
+  foreach inst [dict get $by_depth $depth] {
     set members {}
-    set drives_buffers 1
-    foreach load [$output getITerms] {
-      if { [$load isInputSignal] } {
-        if { ![is_tree_buffer [$load getInst]] } {
-          set drives_buffers 0
-        }
-        lassign [[$load getInst] getLocation] x y
-        lappend members [list $load $x $y]
+    foreach load [loads_of $inst] {
+      lassign [[$load getInst] getLocation] x y
+      lappend members [list $load $x $y]
+    }
+    set groups [split_by_location $members $level_fanout]
+    set feed [[$inst findITerm A] getNet]
+    set first 1
+    foreach group $groups {
+      if { $first } {
+        set buffer $inst
+        set first 0
+      } else {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_$first_vt] clk_level_sibling_$siblings]
+        set sibling_net [odb::dbNet_create $block clk_level_sibling_net_$siblings]
+        $sibling_net setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $sibling_net
+        incr siblings
       }
-    }
-    if { !$drives_buffers } {
-      continue
-    }
-    lappend pending $output
-    if { [llength $members] <= 6 } {
-      continue
-    }
-    lassign [split_by_location $members [expr { ([llength $members] + 1) / 2 }]] first second
-    set twin [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_$first_vt] clk_tree_twin_$twins]
-    set twin_net [odb::dbNet_create $block clk_tree_twin_net_$twins]
-    $twin_net setSigType CLOCK
-    [$twin findITerm A] connect $net
-    [$twin findITerm Y] connect $twin_net
-    foreach {buffer group} [list $inst $first $twin $second] {
       set x 0
       set y 0
       foreach member $group {
         lassign $member load member_x member_y
-        if { $buffer eq $twin } {
+        if { $buffer ne $inst } {
           $load disconnect
-          $load connect $twin_net
+          $load connect [[$buffer findITerm Y] getNet]
         }
         incr x $member_x
         incr y $member_y
@@ -474,99 +539,15 @@ while { [llength $pending] > 0 } {
       $buffer setLocation [expr { $x / [llength $group] }] [expr { $y / [llength $group] }]
       $buffer setPlacementStatus PLACED
     }
-    lappend pending $twin_net
-    incr twins
   }
 }
-summary "tree buffer twins          %8d" $twins
-
-# Branch buffers are the drivers of the nets that feed the register leaf buffers.
-set branch_buffers {}
-foreach net [leaf_nets $drive_net] {
-  set leaf [leaf_driver $net]
-  if { $leaf eq "" || ![is_tree_buffer $leaf] } {
-    continue
-  }
-  set branch [leaf_driver [[$leaf findITerm A] getNet]]
-  if { $branch ne "" && [is_tree_buffer $branch] && [lsearch -exact $branch_buffers $branch] < 0 } {
-    lappend branch_buffers $branch
+set top_loads 0
+foreach iterm [$drive_net getITerms] {
+  if { [$iterm isInputSignal] } {
+    incr top_loads
   }
 }
-if { [llength $branch_buffers] == 0 } {
-  error "no branch buffers found on the register tree"
-}
-
-set by_branch [dict create]
-foreach gate $rehung_gates {
-  lassign [[$gate findITerm CLK] getAvgXY] found x y
-  set best {}
-  set best_distance 0
-  foreach branch $branch_buffers {
-    lassign [$branch getLocation] branch_x branch_y
-    set distance [expr { abs($branch_x - $x) + abs($branch_y - $y) }]
-    if { $best eq "" || $distance < $best_distance } {
-      set best $branch
-      set best_distance $distance
-    }
-  }
-  dict lappend by_branch $best [list [$gate findITerm CLK] [expr { round($x) }] [expr { round($y) }]]
-}
-
-set tap_fanout 8
-set tap_index 0
-set by_trunk [dict create]
-dict for {branch members} $by_branch {
-  set trunk_buffer [leaf_driver [[$branch findITerm A] getNet]]
-  foreach group [split_by_location $members $tap_fanout] {
-    set tap [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_$first_vt] clk_gate_tap_$tap_index]
-    set tap_net [odb::dbNet_create $block clk_gate_tap_net_$tap_index]
-    $tap_net setSigType CLOCK
-    [$tap findITerm Y] connect $tap_net
-    set x 0
-    set y 0
-    foreach member $group {
-      lassign $member iterm member_x member_y
-      $iterm connect $tap_net
-      incr x $member_x
-      incr y $member_y
-    }
-    set x [expr { $x / [llength $group] }]
-    set y [expr { $y / [llength $group] }]
-    $tap setLocation $x $y
-    $tap setPlacementStatus PLACED
-    dict lappend by_trunk $trunk_buffer [list [$tap findITerm A] $x $y]
-    incr tap_index
-  }
-}
-
-# The taps would overload the nets above the branch buffers, so they are fed by drivers of
-# their own, siblings of the buffers that feed the branches. A driver stands halfway between
-# the buffer above and its taps, which splits the long wire between two stages.
-set tap_driver_fanout 8
-set driver_index 0
-dict for {trunk_buffer members} $by_trunk {
-  set feed [[$trunk_buffer findITerm A] getNet]
-  foreach group [split_by_location $members $tap_driver_fanout] {
-    set driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_$first_vt] clk_tap_driver_$driver_index]
-    set driver_net [odb::dbNet_create $block clk_tap_driver_net_$driver_index]
-    $driver_net setSigType CLOCK
-    [$driver findITerm A] connect $feed
-    [$driver findITerm Y] connect $driver_net
-    set x 0
-    set y 0
-    foreach member $group {
-      lassign $member iterm member_x member_y
-      $iterm connect $driver_net
-      incr x $member_x
-      incr y $member_y
-    }
-    lassign [$trunk_buffer getLocation] feed_x feed_y
-    $driver setLocation [expr { ($feed_x + $x / [llength $group]) / 2 }] [expr { ($feed_y + $y / [llength $group]) / 2 }]
-    $driver setPlacementStatus PLACED
-    incr driver_index
-  }
-}
-summary "tap drivers               %8d" $driver_index
+summary "level fanout %d: %d siblings over %d levels, trunk end drives %d" $level_fanout $siblings $deepest $top_loads
 
 # Every register tree buffer above the leaves is a BUFx24.
 set upsized 0
@@ -600,7 +581,17 @@ while { [llength $pending] > 0 } {
   }
 }
 summary "tree buffers upsized      %8d" $upsized
-summary "gate copies %d on %d taps under %d branch buffers" [llength $rehung_gates] $tap_index [llength $branch_buffers]
+# The builder's BUFx12 leaves left the long ones, such as the divider's near the pin, among the
+# latest sinks, so every leaf buffer is a BUFx16f.
+set leaf_upsized 0
+foreach net [leaf_nets $drive_net] {
+  set leaf [leaf_driver $net]
+  if { $leaf ne "" && [[$leaf getMaster] getName] eq "BUFx12_ASAP7_75t_$first_vt" } {
+    $leaf swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$first_vt]
+    incr leaf_upsized
+  }
+}
+summary "leaf buffers upsized      %8d" $leaf_upsized
 
 set hung [open $out_dir/cts_sram_clock.txt w]
 puts $hung [format "%-40s %-44s %-44s %8s" sram leaf_net feeding_net distance_um]
@@ -632,6 +623,9 @@ foreach entry $sram_clock {
     if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
       set feed [$iterm getNet]
     }
+  }
+  if { $best_distance > 20 * $dbu } {
+    set feed [[[leaf_driver $feed] findITerm A] getNet]
   }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_$first_vt] sram_clkbuf_$sram_index]
   set leaf [odb::dbNet_create $block sram_clknet_$sram_index]
