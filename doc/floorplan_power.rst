@@ -166,7 +166,7 @@ Clock tree
 
 The tree is built in ``flow/cts.tcl`` from the ``clk`` pin at the southwest corner. We use the tree
 builder for the register tree, with M5 wire parasitics for the clock, BUFx24 above the leaves and
-BUFx12 at the leaves, and add four steps of our own around it:
+BUFx16f at the leaves, and add these steps of our own around it:
 
 - Every clock gate except the divider's is copied once for each group of at most 16 of its
   registers, split by location, and each copy is placed among its registers. A copy keeps the
@@ -177,15 +177,16 @@ BUFx12 at the leaves, and add four steps of our own around it:
   from the pin to the centre of the sinks. The builder's two root buffers there are removed, so
   the repeater drives the first level of the tree. The divider's gate is fed from that repeater,
   which keeps ``axil_clk`` within its limit.
-- Every tree buffer above the leaves is a BUFx24, and one with more than six loads gets a twin
-  that takes the half of its loads on one side.
-- The builder's own tree to the gate copies is removed. The copies hang on BUFx24 taps, at most 8
-  each and grouped by location, and the taps sit at the level of the register tree's branch
-  buffers, so a gated register passes as many stages as a free one. Each copy drives its
-  registers directly.
+- The builder's own tree to the gate copies is removed. Each copy hangs on the net that feeds its
+  nearest register leaf buffer and drives its registers directly, so a gated register passes as
+  many stages as a free one.
+- The levels above the leaves are then split, deepest first: a buffer with more than 10 loads
+  gets siblings on its input net, each taking the loads on its side. Every buffer above the
+  leaves is a BUFx24 and stands at the centre of its loads.
 - The eleven SRAM clock pins are taken off the clock net before the tree. Afterwards each gets a
-  BUFx24 of its own halfway between the macro's pin and the buffer that feeds the nearest register
-  leaf, so the macros are clocked like the registers around them.
+  BUFx24 of its own halfway between the macro's pin and its feeding buffer. That is the buffer
+  above the nearest register leaf, or, for a macro more than 20 um from that leaf, the one a
+  level higher, since the macro's 29 fF pin and the longer wire make up for the stage.
 - The builder's double-spacing rule is taken off every net that drives a register or an SRAM.
 
 The limits are 350 ps of insertion (420 ps through the divider) and 80 ps of skew for each clock at
