@@ -140,7 +140,11 @@ on every checkpoint so far. For R8 the tree was built by the tree builder and ch
 SS (core clock 436 ps and 86 ps, divided clock 508 ps). Since the builder missed the limit, run 5 adds
 the steps of our own that ``doc/floorplan_power.rst`` describes around it, with gated and free branches
 given the same number of stages: skew is 66.9 ps and the divided clock 309.9 ps at SS, but the core
-clock's insertion is still 380.1 ps (``runs/04-second-pass.rst``), which stands in ``signoff/pending``.
+clock's insertion is still 380.1 ps (``runs/04-second-pass.rst``). In run 7 the gate copies hang as
+leaves on the register tree and its levels are split to 10 loads. On the final database the core
+clock's insertion is 334.0 ps at SS and the divided clock's 277.6 ps, and skew is 66.4 ps at TT and
+62.5 ps at FF but 80.3 ps at SS, between two SRAM clock pins (``runs/06-fourth-pass.rst``). R8 is
+therefore still missed at SS, by 0.3 ps of skew, and stands in ``signoff/pending``.
 
 Smaller corrections:
 

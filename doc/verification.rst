@@ -63,7 +63,8 @@ Every run also checks the stream and AXI4-Lite handshake rules, ``hdr_ready`` an
 resets, and that the AXI4-Lite outputs change only on ``axil_clk`` edges. From the first edge that samples
 both resets low, it checks through ``axil_phase`` that every ``axil_clk`` edge comes two ``clk`` periods
 after the one before, except for one edge a period early within 8 cycles of an edge that samples both
-resets low together. All 12 runs take under two seconds of simulation together, and ``+test=review2``
+resets low together. The first ``clk`` edge after power-up is not judged, since ``axil_phase`` then
+still holds its register's power-up value. All 12 runs take under two seconds of simulation together, and ``+test=review2``
 runs the six added cases alone (``+case=N`` for one of them).
 
 The trie bounds follow from the interface document. A walk of eight node reads holds its slot for 16
