@@ -88,3 +88,8 @@ max = 15
 figure = "lookup_interval_by_contexts"   # one lookup every 4 cycles at 16 contexts, every 8 at 8
 value = "bench_cycles_per_lookup * bench_contexts"
 max = 64
+
+[[goal]]
+figure = "die_area_um2"            # outline fixed at RTL freeze: die 172.152 x 216.000 um
+min = 37184
+max = 37186
