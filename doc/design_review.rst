@@ -6,7 +6,9 @@ plan. Each finding came with a failing case worked through the plan. R1 to R9 we
 before the RTL was written. R10 to R15 came from a second reading of the plan once the RTL was frozen. Each
 was tested on the design as it stood, and the RTL was changed only for the two that failed (R10, R11).
 Every finding names the bench run or flow run that covers it. Bench runs are
-the ``+test=NAME`` runs of ``tb/sopris_fse_tb.sv``, and their state is in the README.
+the ``+test=NAME`` runs of ``tb/sopris_fse_tb.sv``, and their state is in the README. Where a fault is
+named, a patch in ``tests/faults`` puts the failing behaviour back into a copy of the RTL, and the
+sign-off faults check requires the named bench run to fail on it.
 
 .. list-table::
    :header-rows: 1
@@ -25,21 +27,22 @@ the ``+test=NAME`` runs of ``tb/sopris_fse_tb.sv``, and their state is in the RE
      - A walk owns its slot on both banks (frames of four cycles). A walk that needs the bank it has just
        read waits one step. Table accesses and route reads of FST hits use only free slots.
      - ``test=trie``: root match after a child miss, restart after a root-only group, trie table writes
-       during four active walks
+       during four active walks. Fault ``r1_trie_slot_collision``
    * - R2
      - The FST result row holds both ways and the macro has no write mask. A delete built from an old copy
        of the row wipes an insert made in between, or an insert brings back a deleted way.
      - high
      - One write engine serves every FST write (insert, delete, sweep clear, table write) one at a time,
        each from a fresh read of the set.
-     - ``test=fst``: delete, insert and sweep clear on one set, FST read back over AXI4-Lite
+     - ``test=fst``: delete, insert and sweep clear on one set, FST read back over AXI4-Lite. Fault
+       ``r2_fst_stale_copy``, caught by case 5 of that run
    * - R3
      - Two keys hash to one group-4 bucket. The lookup of the key that lost the bucket fails the tag compare
        and falls back to a shorter route without telling software.
      - high
      - A collided bit in each bucket row, set by software. A tag mismatch on a collided row ends the lookup
        with reason COLLISION.
-     - ``test=trie``: two keys in one bucket
+     - ``test=trie``: two keys in one bucket. Fault ``r3_collided_bit_ignored``
    * - R4
      - Keyed on the top 24, 16, 8 and 0 bits, a /24 in group 3 or a /32 in group 4 needs a third node read,
        which leaves one cycle of the latency limit.
@@ -52,7 +55,8 @@ the ``+test=NAME`` runs of ``tb/sopris_fse_tb.sv``, and their state is in the RE
      - medium
      - Only TCP SYN-only headers and non-TCP headers insert. An ACK-only header that finds its key with an
        older generation deletes it.
-     - ``test=fst``: bump between SYN and ACK, FST read back empty for that flow
+     - ``test=fst``: bump between SYN and ACK, FST read back empty for that flow. Fault
+       ``r5_tcp_reinsert``
    * - R6
      - An AXI4-Lite reset alone returns the generation to an old value while the FST keeps entries of that
        value, so a flow denied since then hits again. Wrap-around and an insert stamped at write time do the
@@ -62,7 +66,7 @@ the ``+test=NAME`` runs of ``tb/sopris_fse_tb.sv``, and their state is in the RE
        probe and is dropped if it changed. The sweep clears older generations, and a bump waits for a full
        sweep pass.
      - ``test=reset_axil``: AXI4-Lite reset alone after a bump. ``test=fst``: bumps faster than the sweep,
-       then lookups of the old flows
+       then lookups of the old flows. Fault ``r6_generation_axil_reset``
    * - R7
      - The divider toggle was reset by the core reset, so ``axil_clk`` stopped during a core reset and the
        AXI4-Lite registers could leave reset unknown when ``axil_rst_n`` was released first.
@@ -70,7 +74,7 @@ the ``+test=NAME`` runs of ``tb/sopris_fse_tb.sv``, and their state is in the RE
      - Both resets are registered on ``clk``. The toggle is set on the first cycle of a core reset and keeps
        toggling. Either release order is allowed.
      - ``test=reset_axil``: ``axil_rst_n`` pulsed during a core reset, both release orders. Four-state
-       simulation with each release order
+       simulation with each release order. Fault ``r7_divider_stops``
    * - R8
      - A hand-built clock trunk leaves gated and free branches unbalanced, about 90 ps apart against the 80 ps
        skew limit.
@@ -93,7 +97,7 @@ the ``+test=NAME`` runs of ``tb/sopris_fse_tb.sv``, and their state is in the RE
      - The toggle is set only in the first cycle in which both resets are asserted. A reset of one domain
        alone leaves it running (fixed in ed0109b).
      - ``axil_clk`` period check in every bench run, and the core reset at both phases in
-       ``test=reset_core``. Fails on 9ec8730, passes from ed0109b
+       ``test=reset_core``. Fails on 9ec8730, passes from ed0109b. Fault ``r10_divider_core_reset``
    * - R11
      - A route update that moves result rows does not change the generation, so an FST entry, or a walk that
        read the old node, can still read a result row that software has reused for another route.
@@ -101,21 +105,23 @@ the ``+test=NAME`` runs of ``tb/sopris_fse_tb.sv``, and their state is in the RE
      - Route changes also need a generation bump. STATUS.DRAINING stays set until every context in use when
        the bump took effect has been released, and software reuses old rows only after that (ed0109b).
      - ``test=fst``: DRAINING around bumps with and without traffic, and the row-reuse sequence with lookups
-       in flight. Fails on 9ec8730, passes from ed0109b
+       in flight. Fails on 9ec8730, passes from ed0109b. Fault ``r11_no_drain``
    * - R12
      - A walk that finds nothing in the longest hitting group could restart in a shorter hitting group and
        skip a collided bucket between them, returning a shorter route.
      - high
      - Already handled: a walk restarts at the next group that hit or is collided, and a collided group
        ends the lookup with reason COLLISION unless a longer group has matched.
-     - ``test=trie``: the exact case (COLLISION), and collided groups below the match (route returned)
+     - ``test=trie``: the exact case (COLLISION), and collided groups below the match (route returned).
+       Fault ``r12_restart_skips_collision``
    * - R13
      - Sustained walks with no match could hold all four slots, so table accesses and FST-hit route reads
        would wait forever.
      - medium
      - Already handled: a waiting table command takes the next slot that frees, and with one slot left
        walks and route reads take turns by cycle parity.
-     - ``test=trie``: trie writes and FST-hit reads inside a stream of eight-step walks, within 64 cycles
+     - ``test=trie``: trie writes and FST-hit reads inside a stream of eight-step walks, within 64 cycles.
+       Fault ``r13_table_yields``
    * - R14
      - An FST delete or insert that chose its way at the probe could clear another flow's newer entry or
        store one key in both ways.
@@ -123,7 +129,7 @@ the ``+test=NAME`` runs of ``tb/sopris_fse_tb.sv``, and their state is in the RE
      - Already handled: the write engine reads both key banks with the result row and decides the way from
        the keys at that time.
      - ``test=fst``: an ACK's delete after an eviction by another insert at 12 offsets, two SYNs of one
-       flow, read back over AXI4-Lite
+       flow, read back over AXI4-Lite. Fault ``r14_way_from_probe``
    * - R15
      - A table command already passed to the core was undefined if one domain alone was reset: lost on a
        core reset, and written with reset data or ended by a late done after an AXI4-Lite reset.
@@ -131,7 +137,8 @@ the ``+test=NAME`` runs of ``tb/sopris_fse_tb.sv``, and their state is in the RE
      - Already handled: a command cut off by a core reset is issued again, the units hold the row data
        from the issue, and a new command waits for the done owed by the abandoned one.
      - ``test=reset_core``: core reset at 6 offsets and AXI4-Lite reset at 12 offsets during a trie write.
-       The late-done case is never reached by the bench (``doc/verification.rst``, mutants)
+       ``test=reset_axil``: a bucket read issued while the done of a cut-off trie read is still owed.
+       Fault ``r15_command_lost``
 
 At commit 93effdc every bench run named above passes, the four-state simulation passes with each release
 order (``scripts/xcheck.sh``), placement at SS is within 5% of the period (-8.3 ps), and the SLVT check passes

@@ -744,10 +744,33 @@ A domain is in reset from the ``clk`` edge that samples its reset low to the edg
 From the cycle after the first of these edges, ``hdr_ready`` and ``flow_valid`` are low for a core reset,
 and a header transferred at that edge is abandoned with the rest of the work in flight. For an AXI4-Lite
 reset, every AXI4-Lite ready and valid output is low from the first ``axil_clk`` edge after the ``clk``
-edge that samples the reset low, and a transfer made at that ``axil_clk`` edge is abandoned. "Together" means that both resets are sampled low at one ``clk`` edge. After the release of the
-AXI4-Lite reset the slave raises its ready outputs within 8 ``clk`` cycles. A transfer offered while a reset is
+edge that samples the reset low, and a transfer made at that ``axil_clk`` edge is abandoned. "Together" means that both resets are sampled low at one ``clk`` edge. A transfer offered while a reset is
 asserted or in the first cycle after it ends must be held by the master, as the protocol requires, until
 it is accepted.
+
+The first transfer after a reset comes at a fixed ``clk`` edge. The table counts edges from the one that
+samples the reset high, which is edge 0.
+
+.. list-table:: First transfer after a reset
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Reset
+     - First transfer
+   * - ``rst_n`` alone, with CONTROL.ENABLE at 1 throughout
+     - ``hdr_ready`` rises after edge 258, so the first header can be transferred at edge 259. The reset
+       pipeline takes two edges, the FST clear 256 and the ``hdr_ready`` register one.
+   * - ``axil_rst_n`` alone
+     - ``awready``, ``wready`` and ``arready`` rise at the first ``axil_clk`` edge from edge 2 on, which is
+       edge 2 or 3 as ``axil_phase`` shows. The first handshake is at the next ``axil_clk`` edge (edge 4
+       or 5).
+   * - both together
+     - The AXI4-Lite side as for ``axil_rst_n`` alone. CONTROL.ENABLE is 0, so ``hdr_ready`` stays low
+       until software sets it.
+
+Once the FST clear has ended and no lookup is in flight, a write that sets CONTROL.ENABLE raises
+``hdr_ready`` in the ``clk`` cycle after the one in which ``bvalid`` rises for that write. The first header
+can therefore be transferred at the first edge at which the write response can be taken.
 
 Requests that meet
 ------------------

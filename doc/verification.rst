@@ -53,7 +53,9 @@ Runs
      - AXI4-Lite reset alone in mid-traffic, accesses in the first cycle after it, R6, R7 in both
        release orders. Then a GENERATION_BUMP write, a hash seed write and a counter clear, each at 12
        offsets around an AXI4-Lite reset alone, with address and data together and with either one two
-       ``axil_clk`` cycles ahead, and the register or counter checked after each write (below)
+       ``axil_clk`` cycles ahead, and the register or counter checked after each write (below). Then a
+       bucket read issued while the done of a trie read cut off by an AXI4-Lite reset is still owed, at
+       16 offsets (case 7)
    * - ``backpressure``
      - ``flow_ready`` low until every context is finished, then random
    * - ``random`` (seeds 1 to 3)
@@ -64,8 +66,19 @@ resets, and that the AXI4-Lite outputs change only on ``axil_clk`` edges. From t
 both resets low, it checks through ``axil_phase`` that every ``axil_clk`` edge comes two ``clk`` periods
 after the one before, except for one edge a period early within 8 cycles of an edge that samples both
 resets low together. The first ``clk`` edge after power-up is not judged, since ``axil_phase`` then
-still holds its register's power-up value. All 12 runs take under two seconds of simulation together, and ``+test=review2``
-runs the six added cases alone (``+case=N`` for one of them).
+still holds its register's power-up value.
+
+Every run also checks the first transfer after each reset against the interface document (Resets):
+
+- After a core reset alone with CONTROL.ENABLE set, ``hdr_ready`` is low at every edge up to edge 258
+  counted from the edge that samples ``rst_n`` high, and high at edge 259.
+- After an AXI4-Lite reset, ``awready``, ``wready`` and ``arready`` are low up to the first ``axil_clk``
+  edge from edge 2 on, and all three are high one edge later.
+- A write that sets CONTROL.ENABLE with no lookup in flight, after the FST clear, raises ``hdr_ready``
+  exactly one ``clk`` cycle after ``bvalid`` rises. Every run makes such a write after its first reset.
+
+All 12 runs take under two seconds of simulation together, and ``+test=review2`` runs the seven added
+cases alone (``+case=N`` for one of them).
 
 The trie bounds follow from the interface document. A walk of eight node reads holds its slot for 16
 cycles, so a waiting access gets a slot within 16 cycles and one frame of 4. We allow 64 cycles from the
@@ -78,10 +91,19 @@ header to its entry, the lookup time under load that the plan allows. At 8 conte
 The six added cases were seen to fail on the RTL of commit 9ec8730 (divider period at half of the core
 resets, no DRAINING) and on hand-made changes to a scratch copy of the RTL: a walk restart that ignores
 collided groups, table accesses or FST-hit route reads that yield to walks, an insert that ignores the
-way of its own key, and no reissue of a command cut off by a core reset. A command that ignores the done
-still owed after an AXI4-Lite reset is not caught. The cut-off trie write gets its slot within about 16
-cycles, while the next command needs the 8-cycle reset and a write to TABLE_CMD, so the late done always
-arrives first.
+way of its own key, and no reissue of a command cut off by a core reset.
+
+Case 7 covers the done still owed after an AXI4-Lite reset. In steady traffic the walks in the four
+trie slots are spread out, so a waiting trie access gets a slot within a few cycles and its done arrives
+before the next command can be issued. The case therefore waits for the engine to go idle and then sends
+eight walker headers together, so that four eight-step walks start within a few cycles of each other and
+hold every slot for about 16 cycles. TABLE_CMD for a trie read is driven by hand, and the AXI4-Lite reset
+is sampled at the ``clk`` edge at which the slave issues the command, the last edge at which the command
+still reaches the core. The reset lasts 8 cycles, and a read of bucket table 0 row 0 (the TABLE_ADDR reset
+value) is offered during it, so it is issued 16 ``clk`` cycles after the trie read. The offset of TABLE_CMD
+from the first header of the burst is swept over 16 values. The bucket read must return its own row at
+every offset. With the clear of ``command_owed`` inverted, the trie read finishes after the bucket read
+has been issued at 4 of the 16 offsets, and the bucket read then returns the stale data of that done.
 
 Writes around an AXI4-Lite reset
 --------------------------------
@@ -147,24 +169,113 @@ the request instead of clearing it, which bumps a second time after a write take
 Mutants
 -------
 
-The mutant draw of the sign-off tool on the RTL of commit 3c8373c and the present bench caught 29 of 30
-mutants over all modules and 19 of 20 in control logic. Mutant 98 of earlier draws (``rst_n`` stuck at 1
-in the reset of ``generation_bump_request``) is now proved to change no output, because the slave no
-longer carries out a write while it is in reset, so the tool draws another in its place. Two mutants
-survive. We list them here with what a test would need:
+We ran the mutants check of the sign-off tool with its default draw on the RTL of commit f605553, the
+last RTL change, and the present bench. No mutant survives.
 
-- ``u_core_reset.stage[1]`` stuck at 1 makes the core leave reset one cycle early, so ``hdr_ready``
-  first rises 257 cycles after the release instead of 258. The interface document only says that
-  ``hdr_ready`` stays low while the FST is cleared (256 cycles), so no check can tell the two apart.
-- The clear of ``command_owed`` in ``fse_axil`` inverted. This shows only when a table command cut off
-  by an AXI4-Lite reset finishes after the next command has been issued. ``test=trie`` pulses the
-  AXI4-Lite reset while a trie-bank read waits behind four busy walk slots, and ``test=fst`` while an
-  FST key read meets a queue of inserts to one set. Both check the next read, at six offsets each, and
-  neither catches the mutant. In a trace of the FST case the cut-off read finished 6 to 10 ``clk``
-  cycles after it was issued, while entries of the crowd went on leaving every third cycle for about
-  20 more cycles, so the read was not held behind their inserts. Its done arrives during the reset or
-  in the cycle after it, and the next command is issued about 18 cycles after the release. We found no
-  sequence within the interface document that holds a table access for longer than the reset.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Draw
+     - Caught
+     - Proved equivalent
+     - Set aside by rule
+   * - All modules
+     - 30 of 30
+     - 1
+     - 1
+   * - Control logic
+     - 20 of 20
+     - 2
+     - 0
+
+The three mutants proved to change no output are 5 (``count == 3'd0`` stuck at 0 in ``rows_left`` of
+``fse_rule``), 98 (``rst_n`` stuck at 1 in the reset of ``generation_bump_request``, since the slave
+carries out no write while it is in reset) and 102 (``clearing`` stuck at 1 in the logic of
+``clear_pointer``). Mutant 17 (the test pin of a clock gate stuck at 0) is set aside, because it shows
+only in scan mode. The two survivors of the previous draw are now caught:
+
+- Mutant 2, ``u_core_reset.stage[1]`` stuck at 1, makes the core leave reset one cycle early, so
+  ``hdr_ready`` is first high at edge 258 instead of 259. The interface document now gives the exact
+  edge, and ``test=reset_core`` fails on it.
+- Mutant 97, the clear of ``command_owed`` in ``fse_axil`` inverted, lets a command issued after an
+  AXI4-Lite reset take the done of the one the reset cut off. Case 7 of ``test=reset_axil`` fails on
+  it.
+
+Faults
+------
+
+Each design-review case whose bench test was seen to fail has a patch in ``tests/faults`` that puts the
+failing behaviour back into a copy of the RTL. It is entered as a ``[[fault]]`` in
+``signoff/sopris_fse.toml`` with the bench run that must fail. We ran ``signoff run
+signoff/sopris_fse.toml --only design,bench,faults,mutants``, and the bench catches all 12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 6 39 30
+
+   * - Fault
+     - Case
+     - Behaviour put back
+     - Runs that fail
+   * - ``r1_trie_slot_collision``
+     - R1
+     - A walk whose child misses reads its root's result in bank 1 in the cycle of its child step, which
+       belongs to the slot two steps behind
+     - ``trie`` (wrong route)
+   * - ``r2_fst_stale_copy``
+     - R2
+     - The write engine does not hold an operation while a write to its set is in flight
+     - ``fst`` (case 5), ``workload`` and ``backpressure`` (FST_EVICTIONS)
+   * - ``r3_collided_bit_ignored``
+     - R3
+     - The collided bit of a bucket row is ignored
+     - ``trie``
+   * - ``r5_tcp_reinsert``
+     - R5
+     - Every permitted header inserts, and an ACK keeps an entry of an older generation
+     - ``fst``, ``rules``, ``trie``, ``random``
+   * - ``r6_generation_axil_reset``
+     - R6
+     - An AXI4-Lite reset alone returns GENERATION to 0
+     - ``fst``, ``reset_axil``
+   * - ``r7_divider_stops``
+     - R7
+     - The core reset holds the divider toggle low, so ``axil_clk`` stops
+     - every run (``axil_phase`` stops at the first release)
+   * - ``r10_divider_core_reset``
+     - R10
+     - The toggle is set by a core reset alone (RTL before ed0109b)
+     - ``reset_core`` (``axil_clk`` period)
+   * - ``r11_no_drain``
+     - R11
+     - STATUS.DRAINING reads 0 (RTL before ed0109b)
+     - ``fst`` (case 2)
+   * - ``r12_restart_skips_collision``
+     - R12
+     - A walk restart passes over a collided group
+     - ``trie``
+   * - ``r13_table_yields``
+     - R13
+     - A trie table access takes a slot only in a cycle without a walk or route request
+     - ``trie`` (case 4, a write waits 288 cycles)
+   * - ``r14_way_from_probe``
+     - R14
+     - An insert or delete uses the way that its probe chose
+     - ``fst`` (R2 sequence and case 5), ``workload`` and ``backpressure``
+   * - ``r15_command_lost``
+     - R15
+     - A command cut off by a core reset is not issued again
+     - ``reset_core`` (TABLE_BUSY stays set)
+
+The R2 sequence of ``test=fst`` (a delete, an insert and a sweep clear on one set) does not fail on
+``r2_fst_stale_copy`` by itself. The missing hold matters only when two operations on one set are issued
+within two cycles, and in that sequence they are not.
+Case 5 of the same run, where an ACK's delete and another flow's insert meet within a few cycles, and
+the eviction counter of ``workload`` and ``backpressure`` catch it.
+
+R4, R8 and R9 have no fault. R4's earlier keying needs a third trie level that the RTL never had, so
+there is no earlier behaviour to put back, and R8 and R9 are covered by flow runs.
 
 Own checks
 ----------

@@ -43,3 +43,53 @@ reason = "every access is a 32-bit word, so address bits 1:0 are ignored (doc/in
 # POWER
 [power]
 workload = "test=workload"
+
+# FAULTS
+# Each patch puts back the failing behaviour of one design-review case.
+[[fault]]
+patch = "tests/faults/r1_trie_slot_collision.patch"
+fails = "bench:run/test=trie"
+
+[[fault]]
+patch = "tests/faults/r2_fst_stale_copy.patch"
+fails = "bench:run/test=fst"
+
+[[fault]]
+patch = "tests/faults/r3_collided_bit_ignored.patch"
+fails = "bench:run/test=trie"
+
+[[fault]]
+patch = "tests/faults/r5_tcp_reinsert.patch"
+fails = "bench:run/test=fst"
+
+[[fault]]
+patch = "tests/faults/r6_generation_axil_reset.patch"
+fails = "bench:run/test=reset_axil"
+
+[[fault]]
+patch = "tests/faults/r7_divider_stops.patch"
+fails = "bench:run/test=reset_axil"
+
+[[fault]]
+patch = "tests/faults/r10_divider_core_reset.patch"
+fails = "bench:run/test=reset_core"
+
+[[fault]]
+patch = "tests/faults/r11_no_drain.patch"
+fails = "bench:run/test=fst"
+
+[[fault]]
+patch = "tests/faults/r12_restart_skips_collision.patch"
+fails = "bench:run/test=trie"
+
+[[fault]]
+patch = "tests/faults/r13_table_yields.patch"
+fails = "bench:run/test=trie"
+
+[[fault]]
+patch = "tests/faults/r14_way_from_probe.patch"
+fails = "bench:run/test=fst"
+
+[[fault]]
+patch = "tests/faults/r15_command_lost.patch"
+fails = "bench:run/test=reset_core"

@@ -331,8 +331,20 @@ module sopris_fse_tb;
   bit        axil_reset_waiting;
   longint    enable_low_cycle;
   bit        enable_mirror;
+  bit        enable_known;        // the write that set CONTROL.ENABLE has been answered
+  bit        hdr_ready_due;       // hdr_ready must rise exactly HDR_READY_EDGES after the core reset
+  longint    hdr_ready_rise_cycle;
+  logic      previous_hdr_ready;
+  longint    bvalid_rise_cycle;
+  logic      previous_bvalid;
+  longint    axil_ready_edge;     // first axil_clk edge at least two clk cycles after the release
   bit        b_seen_early;
   int        headers_accepted;
+
+  // First transfers after a reset, in clk edges from the edge that samples the reset high: two for
+  // the reset pipeline, 256 for the FST clear and one for the hdr_ready register.
+  localparam int HDR_READY_EDGES = 259;
+  localparam int AXIL_READY_EDGES = 2;
 
   initial begin
     cycle = 0;
@@ -343,6 +355,13 @@ module sopris_fse_tb;
     axil_reset_waiting = 0;
     enable_low_cycle = 0;
     enable_mirror = 0;
+    enable_known = 0;
+    hdr_ready_due = 0;
+    hdr_ready_rise_cycle = -1000;
+    previous_hdr_ready = 1'b0;
+    bvalid_rise_cycle = -1000;
+    previous_bvalid = 1'b0;
+    axil_ready_edge = -1000;
     previous_rst_n = 1'b0;
     previous_axil_rst_n = 1'b0;
     previous_flow_valid = 1'b0;
@@ -363,10 +382,20 @@ module sopris_fse_tb;
       if (flow_valid !== 1'b0)
         fail("flow_valid is not low during the core reset");
     end
-    if (rst_n === 1'b1 && previous_rst_n === 1'b0)
+    if (rst_n === 1'b1 && previous_rst_n === 1'b0) begin
       core_release_cycle = cycle;
-    if (cycle > core_release_cycle && cycle <= core_release_cycle + 256 && hdr_ready === 1'b1)
-      fail($sformatf("hdr_ready rose %0d cycles after the core reset, before the FST clear", cycle - core_release_cycle));
+      hdr_ready_due = enable_known;
+    end
+    if (rst_n !== 1'b1 || !enable_known)
+      hdr_ready_due = 0;
+    if (cycle > core_release_cycle && cycle < core_release_cycle + HDR_READY_EDGES && hdr_ready === 1'b1)
+      fail($sformatf("hdr_ready is high at clk edge %0d after the one that ended the core reset, expected first at edge %0d",
+                     cycle - core_release_cycle, HDR_READY_EDGES));
+    if (cycle == core_release_cycle + HDR_READY_EDGES && hdr_ready_due && hdr_ready !== 1'b1)
+      fail($sformatf("hdr_ready is low at clk edge %0d after the one that ended the core reset, with CONTROL.ENABLE set",
+                     HDR_READY_EDGES));
+    if (hdr_ready === 1'b1 && previous_hdr_ready !== 1'b1)
+      hdr_ready_rise_cycle = cycle;
     if (!enable_mirror && cycle > enable_low_cycle + 4 && hdr_ready === 1'b1)
       fail("hdr_ready is high while CONTROL.ENABLE is 0");
     if (previous_rst_n === 1'b1 && rst_n === 1'b1) begin
@@ -435,6 +464,21 @@ module sopris_fse_tb;
     end else if (!previous_axil_phase && cycle > axil_release_cycle + 10 && previous_rst_n === 1'b1
                  && axil_outputs !== previous_axil_outputs)
       fail("AXI4-Lite outputs changed on a clk edge that is not an axil_clk edge");
+
+    // The readies rise at the first axil_clk edge two or more clk cycles after the release, so they
+    // are first seen high one edge later, and a first handshake can come at the edge after that.
+    if (cycle > axil_release_cycle && axil_rst_n === 1'b1 && axil_ready_edge < axil_release_cycle) begin
+      if ({axil_awready, axil_wready, axil_arready} !== 3'b000)
+        fail($sformatf("AXI4-Lite ready high at clk edge %0d after the one that ended the AXI4-Lite reset, before the first axil_clk edge from edge %0d on",
+                       cycle - axil_release_cycle, AXIL_READY_EDGES));
+      if (axil_edge && cycle >= axil_release_cycle + AXIL_READY_EDGES)
+        axil_ready_edge = cycle;
+    end else if (cycle == axil_ready_edge + 1 && axil_rst_n === 1'b1
+                 && {axil_awready, axil_wready, axil_arready} !== 3'b111)
+      fail($sformatf("AXI4-Lite readies %b%b%b (aw, w, ar) at clk edge %0d after the one that ended the AXI4-Lite reset, expected all high",
+                     axil_awready, axil_wready, axil_arready, cycle - axil_release_cycle));
+    if (axil_bvalid === 1'b1 && previous_bvalid !== 1'b1)
+      bvalid_rise_cycle = cycle;
     aw_fire = 0;
     w_fire = 0;
     b_fire = 0;
@@ -459,6 +503,7 @@ module sopris_fse_tb;
       if (enable_mirror)
         enable_low_cycle = cycle;
       enable_mirror = 0;
+      enable_known = 0;
     end
     if (axil_rst_n === 1'b1 && previous_axil_rst_n === 1'b0)
       axil_release_cycle = cycle;
@@ -470,6 +515,8 @@ module sopris_fse_tb;
     previous_axil_rst_n = axil_rst_n;
     previous_axil_phase = axil_phase;
     previous_axil_outputs = axil_outputs;
+    previous_hdr_ready = hdr_ready;
+    previous_bvalid = axil_bvalid;
   end
 
   // AXI4-LITE CLOCK PERIOD
@@ -790,16 +837,38 @@ module sopris_fse_tb;
                                 bit [3:0] strobe = 4'hF);
     bit [1:0] response;
     bit control;
+    bit rise_due;
+    longint start;
+    longint release_before;
     control = address[15:2] == REG_CONTROL[15:2] && strobe[0];
+
+    // Setting ENABLE with no lookup in flight, after the FST clear, must raise hdr_ready in the clk cycle
+    // after the one in which bvalid rises.
+    start = cycle;
+    release_before = core_release_cycle;
+    rise_due = control && data[0] && !enable_mirror && pending.size() == 0 && rst_n === 1'b1
+               && hdr_ready === 1'b0 && cycle > core_release_cycle + HDR_READY_EDGES;
     if (control && data[0])
       enable_mirror = 1;
     axil_write(address, data, strobe, response);
     if (response !== expected_response)
       fail($sformatf("write of %h to %h: response %0d, expected %0d", data, address, response, expected_response));
+    if (control && data[0] && enable_mirror)
+      enable_known = 1;
+    if (rise_due && enable_mirror && rst_n === 1'b1 && core_release_cycle == release_before) begin
+      for (int i = 0; i < 4 && hdr_ready_rise_cycle <= start; i++)
+        @(negedge clk);
+      if (hdr_ready_rise_cycle <= start)
+        fail("hdr_ready does not rise after the write that set CONTROL.ENABLE");
+      else if (hdr_ready_rise_cycle != bvalid_rise_cycle + 1)
+        fail($sformatf("hdr_ready rose %0d clk cycles after bvalid of the write that set CONTROL.ENABLE, expected 1",
+                       hdr_ready_rise_cycle - bvalid_rise_cycle));
+    end
     if (control && !data[0]) begin
       if (enable_mirror)
         enable_low_cycle = cycle;
       enable_mirror = 0;
+      enable_known = 0;
     end
   endtask
 
@@ -930,6 +999,7 @@ module sopris_fse_tb;
     model.reset_all();
     data_cache_reset();
     enable_mirror = 0;
+    enable_known = 0;
   endtask
 
   task automatic wait_core_ready();
@@ -1157,7 +1227,10 @@ module sopris_fse_tb;
         procedures.run_review(1);
         procedures.run_review(6);
       end
-      "reset_axil":   procedures.test_reset_axil();
+      "reset_axil": begin
+        procedures.test_reset_axil();
+        procedures.run_review(7);
+      end
       "backpressure": procedures.test_backpressure();
       "random":       procedures.test_random();
       "review2":      procedures.test_review2();

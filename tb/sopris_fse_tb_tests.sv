@@ -1362,8 +1362,8 @@
 
   // Called in the cycle in which axil_rst_n is driven high. In the first cycle after the reset ends a
   // read and a write are offered (or still offered from the reset). Each response must follow its own
-  // handshakes after the release, nothing taken at the reset may be answered, and the readies must
-  // rise within 8 clk cycles.
+  // handshakes after the release, and nothing taken at the reset may be answered. The monitor checks
+  // the cycle in which the readies rise.
   task automatic access_after_axil_release(bit offered_in_reset, string where);
     bit [31:0] read_expected;
     bit [31:0] write_value;
@@ -1372,7 +1372,6 @@
     bit w_taken;
     bit r_done;
     bit b_done;
-    longint ready_cycle[3];
     longint release_edge;
     int quiet;
 
@@ -1401,15 +1400,8 @@
     w_taken = 0;
     r_done = 0;
     b_done = 0;
-    ready_cycle = '{-1, -1, -1};
     quiet = 0;
     while (quiet < 16) begin
-      if (ready_cycle[0] < 0 && axil_arready === 1'b1)
-        ready_cycle[0] = cycle;
-      if (ready_cycle[1] < 0 && axil_awready === 1'b1)
-        ready_cycle[1] = cycle;
-      if (ready_cycle[2] < 0 && axil_wready === 1'b1)
-        ready_cycle[2] = cycle;
       @(negedge clk);
       if (r_fire) begin
         if (!ar_taken || r_done)
@@ -1457,10 +1449,6 @@
     axil_wvalid = 1'b0;
     axil_rready = 1'b0;
     axil_bready = 1'b0;
-    foreach (ready_cycle[i])
-      if (ready_cycle[i] < 0 || ready_cycle[i] > release_edge + 8)
-        fail($sformatf("%s: %s rises %0d clk cycles after the AXI4-Lite reset ends", where,
-                       i == 0 ? "arready" : i == 1 ? "awready" : "wready", ready_cycle[i] - release_edge));
     expect_register(REG_TABLE_DATA0 + 16'h18, write_value);
     write_register(REG_TABLE_DATA0 + 16'h18, 32'h0);
   endtask
@@ -2023,6 +2011,7 @@
       4: review_walk_starvation();
       5: review_fst_ways();
       6: review_command_reset();
+      7: review_late_done();
       default: fail($sformatf("bench: no review case %0d", number));
     endcase
     wait_drain();
@@ -2033,7 +2022,7 @@
     int only;
     only = 0;
     void'($value$plusargs("case=%d", only));
-    for (int number = 1; number <= 6; number++)
+    for (int number = 1; number <= 7; number++)
       if (only == 0 || only == number)
         run_review(number);
   endtask
@@ -2953,4 +2942,124 @@
       wait_drain();
     end
     check_counters("case 6");
+  endtask
+
+  // CASE 7: LATE DONE OF A COMMAND CUT OFF BY AN AXI4-LITE RESET
+  // Eight walker headers arrive together after a pause, so the four walks that start at once hold every
+  // trie slot for about 16 cycles. A trie read is issued behind them, and the AXI4-Lite reset is sampled
+  // at the clk edge that passes it to the core, the latest edge at which the command is still cut off.
+  // A read of bucket table 0 row 0 offered during the reset is then taken at the first axil_clk edge
+  // that allows it. Its data must be its own, whenever the trie read finishes.
+  task automatic review_late_done();
+    bit [255:0] bucket_data;
+    bit [255:0] trie_data;
+    longint earliest;
+    longint latest;
+    int trie_row;
+
+    bring_up();
+    write_reference_rules();
+    setup_deep_walks();
+    if (!model.bucket_written[0][0] || model.bucket[0][0] == '0)
+      table_write(TABLE_BUCKET0, 0, 256'({5'h0A, 1'b0, 1'b0, 49'h1_2345_6789_ABCD, 8'hA5}));
+    bucket_data = model.table_row(TABLE_BUCKET0, 0);
+    trie_row = 255;
+    while (model.trie_written[0][trie_row])
+      trie_row--;
+    trie_data = {128'd0, random32(), random32(), random32(), random32()};
+    table_write(TABLE_TRIE0, trie_row, trie_data);
+    prepare_header(deep_header(0));
+    earliest = -1;
+    latest = -1;
+
+    for (int offset = 0; offset < 16; offset++) begin
+      bit [31:0] word;
+      bit [31:0] status;
+      bit aw_taken;
+      bit w_taken;
+      longint first_accept;
+      longint handshake;
+      int accepted_before;
+
+      enable(1);
+      write_register(REG_TABLE_ADDR, {12'd0, 4'(TABLE_TRIE0), 8'd0, 8'(trie_row)});
+      wait_drain();
+      wait_cycles(40);
+
+      // the burst, and TABLE_CMD by hand from the first header on
+      accepted_before = headers_accepted;
+      for (int i = 0; i < 8; i++)
+        void'(queue_header(deep_header(50000 + 100 * offset + i)));
+      while (headers_accepted == accepted_before)
+        @(negedge clk);
+      first_accept = cycle;
+      wait_cycles(offset);
+      axil_align();
+      axil_awaddr = REG_TABLE_CMD;
+      axil_wdata = 32'h1;
+      axil_wstrb = 4'hF;
+      axil_awvalid = 1'b1;
+      axil_wvalid = 1'b1;
+      axil_bready = 1'b0;
+      do
+        @(negedge clk);
+      while (!(aw_fire && w_fire));
+      handshake = cycle;
+      axil_awvalid = 1'b0;
+      axil_wvalid = 1'b0;
+
+      // The slave carries the write out at the next axil_clk edge and issues the command at the one after.
+      wait_cycles(3);
+      axil_rst_n = 1'b0;
+      wait_cycles(8);
+      axil_rst_n = 1'b1;
+      data_cache_reset();
+      model.age_timeout = 8'h78;
+
+      // the bucket read, offered from the release until taken
+      axil_awaddr = REG_TABLE_CMD;
+      axil_wdata = 32'h1;
+      axil_awvalid = 1'b1;
+      axil_wvalid = 1'b1;
+      aw_taken = 0;
+      w_taken = 0;
+      while (!(aw_taken && w_taken)) begin
+        @(negedge clk);
+        if (aw_fire) begin
+          aw_taken = 1;
+          axil_awvalid = 1'b0;
+        end
+        if (w_fire) begin
+          w_taken = 1;
+          axil_wvalid = 1'b0;
+        end
+        if (cycle > handshake + 60) begin
+          fail($sformatf("case 7: TABLE_CMD after the AXI4-Lite reset is not taken (offset %0d)", offset));
+          break;
+        end
+      end
+      axil_awvalid = 1'b0;
+      axil_wvalid = 1'b0;
+      axil_bready = 1'b1;
+      while (!b_fire && cycle <= handshake + 80)
+        @(negedge clk);
+      axil_bready = 1'b0;
+      if (!b_fire || b_resp !== 2'b00)
+        fail($sformatf("case 7: TABLE_CMD after the AXI4-Lite reset gets no OKAY response (offset %0d)", offset));
+      wait_table_idle();
+      for (int i = 0; i < 2; i++) begin
+        read_register(REG_TABLE_DATA0 + 16'(4 * i), word);
+        data_cache[i] = word;
+        if (word !== bucket_data[32 * i +: 32])
+          fail($sformatf("case 7: TABLE_DATA%0d reads %h after a bucket read issued while a cut-off trie read was still owed (offset %0d), expected %h",
+                         i, word, offset, bucket_data[32 * i +: 32]));
+      end
+      if (earliest < 0)
+        earliest = handshake - first_accept;
+      latest = handshake - first_accept;
+    end
+    enable(1);
+    wait_drain();
+    $display("case 7: TABLE_CMD taken %0d to %0d clk cycles after the first header of the burst", earliest, latest);
+    check_counters("case 7");
   endtask
