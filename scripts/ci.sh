@@ -6,14 +6,14 @@ cd "$(dirname "$0")/.."
 passed=0
 failed=0
 failures=()
+jobs=()
+declare -A job_pids
 logs=build/ci
 mkdir -p "$logs"
 
-step() {
-  local name=$1
-  shift
-  echo "ci: $name"
-  if "$@" > "$logs/$name.log" 2>&1; then
+count() {
+  local name=$1 status=$2
+  if [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
     echo "ci: $name passed"
   else
@@ -24,36 +24,72 @@ step() {
   fi
 }
 
+step() {
+  local name=$1
+  shift
+  echo "ci: $name"
+  "$@" > "$logs/$name.log" 2>&1
+  local status=$?
+  count "$name" $status
+  return $status
+}
+
+start() {
+  local name=$1
+  shift
+  echo "ci: $name started"
+  "$@" > "$logs/$name.log" 2>&1 &
+  job_pids[$name]=$!
+  jobs+=("$name")
+}
+
+finish() {
+  local name
+  for name in "${jobs[@]}"; do
+    wait "${job_pids[$name]}"
+    count "$name" $?
+  done
+  jobs=()
+}
+
 # A signoff verdict of PASS, OPEN or PARTIAL exits 0; FAIL and ERROR do not.
 signoff_step() {
   signoff run signoff/sopris_fse.toml "$@"
 }
 
+# THREADS
+# Ten at most. The flow keeps the Makefile's eight, because a stage's stamp holds its thread
+# count and a later make in the same build/ should reuse the stages. The function checks run on
+# two beside it. After placement each check of the placed design takes one and the early
+# sign-off run four, for its six timing runs and two audits.
+function_cores=2
+early_cores=4
+
+# SOURCES AND BENCH, BESIDE THE FLOW
+start signoff-function signoff_step --only lock,design,bench,coverage,mutants -j $function_cores --out build/signoff/function
+
 # CHECKS OF OUR OWN CHECKS
 step check-slvt-selftest make --no-print-directory check-slvt-selftest
 step xcheck bash scripts/xcheck.sh
 
-
-# SOURCES AND BENCH, BESIDE THE FLOW
-signoff_step --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function > "$logs/signoff-function.log" 2>&1 &
-function_job=$!
-
-# FLOW THROUGH PLACEMENT
-step place make --no-print-directory place
-step check-place make --no-print-directory check-place
-step check-place-selftest make --no-print-directory check-place-selftest
-step check-floorplan make --no-print-directory check-floorplan
-step check-floorplan-selftest make --no-print-directory check-floorplan-selftest
-step signoff-early signoff_step --early build/sopris_fse/3_place.odb --out build/signoff/early
-
-if wait $function_job; then
-  passed=$((passed + 1))
-  echo "ci: signoff-function passed"
+# FLOW THROUGH PLACEMENT AND CHECKS OF THE PLACED DESIGN
+# The place step builds the design once. Each check then runs with -o place, so that it neither
+# walks the stages again nor copies the netlist while another check reads it. After a failed
+# place step a stale database could pass, so the checks are counted as failed and not run.
+placed_checks=(check-place check-place-selftest check-floorplan check-floorplan-selftest)
+if step place make --no-print-directory place; then
+  for name in "${placed_checks[@]}"; do
+    start "$name" make --no-print-directory -o place THREADS=1 "$name"
+  done
+  start signoff-early signoff_step --early build/sopris_fse/3_place.odb -j $early_cores --out build/signoff/early
 else
-  failed=$((failed + 1))
-  failures+=("signoff-function")
-  echo "ci: signoff-function FAILED"
+  for name in "${placed_checks[@]}" signoff-early; do
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: $name FAILED, not run without a placed design"
+  done
 fi
+finish
 tail -30 "$logs/signoff-function.log"
 
 for name in "${failures[@]}"; do
