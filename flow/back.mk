@@ -9,8 +9,8 @@ BACK_COMMON := -i flow/corners.tcl -i flow/summary.tcl -i $(FUNC_SDC)
 VIEWS_DIR := $(DESIGN_BUILD)/views
 CORNERS := WC TC BC
 
-.PHONY: cts route eco final gds views check-clock-tree check-clock-tree-cts check-clock-tree-route \
-  check-clock-tree-selftest
+.PHONY: cts route eco final gds views views-check views-compare check-views-selftest check-clock-tree check-clock-tree-cts \
+  check-clock-tree-route check-clock-tree-selftest
 
 cts: place
 	@mkdir -p $(BACK_LOGS)
@@ -66,6 +66,50 @@ views: eco
 	  $(BACK_COMMON) -o $(VIEWS_DIR)/sopris_fse_$(corner).lib -o $(VIEWS_DIR)/sopris_fse_$(corner).spef -- \
 	  $(BACK_ENV) FSE_VIEWS=$(VIEWS_DIR) FSE_CORNER=$(corner) FSE_SPEF=$(DESIGN_BUILD)/6_final.spef \
 	  $(BACK_OPENROAD) -log $(BACK_LOGS)/views_$(corner).log flow/views.tcl$(newline))
+	$(MAKE) --no-print-directory views-check
+
+# VIEWS READ BACK
+# The abstract is read by OpenROAD with the kit's technology LEF and held to the pin plan. OpenSTA
+# then times the netlist view with each corner's SPEF in each mode, one session each, and reads the
+# corner's model in the functional session. A view that does not load fails the target.
+VIEWS_CHECK := $(DESIGN_BUILD)/views_check
+CHECK_LEF_PINS := env FSE_PLATFORM_DIR=$(PLATFORM_DIR) CHECK_NETLIST=$(VIEWS_DIR)/sopris_fse.v
+MODES := func shift
+
+views-check:
+	@mkdir -p $(VIEWS_CHECK)
+	$(STAGE) views-lef -i build/stamps/views.sha -i scripts/check_lef_pins.tcl -o $(VIEWS_CHECK)/lef_pins.log -- \
+	  $(CHECK_LEF_PINS) CHECK_LEF=$(VIEWS_DIR)/sopris_fse.lef \
+	  openroad -threads 1 -no_init -no_splash -exit -log $(VIEWS_CHECK)/lef_pins.log scripts/check_lef_pins.tcl
+	$(foreach corner,$(CORNERS),$(foreach mode,$(MODES),$(STAGE) views-read-$(corner)-$(mode) \
+	  -i build/stamps/views.sha -i build/stamps/views-$(corner).sha -i scripts/read_views.tcl -i flow/corners.tcl \
+	  -o $(VIEWS_CHECK)/read_$(corner)_$(mode).txt -- \
+	  env FSE_PLATFORM_DIR=$(PLATFORM_DIR) ASAP7_USE_VT="LVT RVT" VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$(corner) \
+	  VIEWS_MODE=$(mode) VIEWS_REPORT=$(VIEWS_CHECK)/read_$(corner)_$(mode).txt \
+	  sta -no_init -no_splash -threads $(THREADS) -exit scripts/read_views.tcl$(newline)))
+
+# LIBERTY MODELS AGAINST THE BLOCK
+# Setup, hold and clock-to-output of each port group from each corner's model, and from the final
+# database with that corner's SPEF and the func SDC, one corner a session. It takes under a minute
+# a corner and stays out of the sign-off run, so run it after make views.
+views-compare:
+	@mkdir -p $(VIEWS_CHECK)
+	$(foreach corner,$(CORNERS),env COMPARE_CORNER=$(corner) COMPARE_OUT=$(VIEWS_CHECK) VIEWS_DIR=$(VIEWS_DIR) \
+	  sta -no_init -no_splash -exit scripts/compare_views.tcl$(newline)$(BACK_ENV) COMPARE_CORNER=$(corner) \
+	  COMPARE_OUT=$(VIEWS_CHECK) VIEWS_DIR=$(VIEWS_DIR) $(BACK_OPENROAD) scripts/compare_views.tcl$(newline))
+
+# The abstract check must fail on a copy with flow_valid moved to the west edge, and on a missing file.
+check-views-selftest:
+	@mkdir -p $(VIEWS_CHECK)
+	env FSE_CASE_INPUT=$(VIEWS_DIR)/sopris_fse.lef FSE_CASE_OUTPUT=$(VIEWS_CHECK)/case_moved_pin.lef \
+	  tclsh tests/cases/lef_moved_pin.tcl
+	status=0; $(CHECK_LEF_PINS) CHECK_LEF=$(VIEWS_CHECK)/case_moved_pin.lef \
+	  openroad -threads 1 -no_init -no_splash -exit scripts/check_lef_pins.tcl || status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "check-views-selftest: moved pin gave status $$status, expected 1"; exit 1; fi
+	status=0; $(CHECK_LEF_PINS) CHECK_LEF=$(VIEWS_CHECK)/missing.lef \
+	  openroad -threads 1 -no_init -no_splash -exit scripts/check_lef_pins.tcl || status=$$?; \
+	  if [ $$status -ne 2 ]; then echo "check-views-selftest: missing abstract gave status $$status, expected 2"; exit 1; fi
+	@echo "check-views-selftest: PASS"
 
 # CLOCK TREE CHECK
 # Insertion and skew of each clock at every corner, after the tree with estimated parasitics

@@ -8,6 +8,14 @@ file mkdir $views_dir
 if { ![info exists ::env(FSE_CORNER)] } {
   set platform_dir $::env(FSE_PLATFORM_DIR)
   read_db $out_dir/6_final.odb
+
+  # The abstract's obstructions span the block's shapes, which stop 2.1 um short of the north
+  # edge where no pin stands. One obstruction over the whole die, in this session only, makes
+  # them cover the outline, so the top routes nothing across the block.
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M1] \
+    [$die xMin] [$die yMin] [$die xMax] [$die yMax]
   write_abstract_lef -bloat_occupied_layers $views_dir/sopris_fse.lef
   write_verilog $views_dir/sopris_fse.v
   foreach mode {func shift} {
