@@ -21,7 +21,7 @@ cts: place
 
 # A quick pass (DROUTE_END_ITER=1 ECO_ROUND=0) caps detailed routing and leaves out the ECO round,
 # so that the later stages and the sign-off run can be tried on a database with router violations
-# left. It is not a sign-off flow. ROUTE_THREADS may raise the router's threads alone.
+# left. It is not a sign-off flow. ROUTE_THREADS may raise the threads of the two routing stages alone.
 ROUTE_THREADS ?= $(THREADS)
 DROUTE_END_ITER ?= 64
 ECO_ROUND ?= 1
@@ -42,7 +42,7 @@ eco: route
 	$(STAGE) eco -i build/stamps/route-spef.sha -i flow/eco.tcl -i flow/fill.tcl $(BACK_COMMON) \
 	  -o $(DESIGN_BUILD)/6_final.odb -o $(DESIGN_BUILD)/6_final.def -o $(DESIGN_BUILD)/6_final.v -- \
 	  $(BACK_ENV) FSE_SPEF=$(DESIGN_BUILD)/5_route.spef FSE_ECO_ROUND=$(ECO_ROUND) \
-	  $(BACK_OPENROAD) -log $(BACK_LOGS)/6_eco.log flow/eco.tcl
+	  openroad -threads $(ROUTE_THREADS) -no_init -no_splash -exit -log $(BACK_LOGS)/6_eco.log flow/eco.tcl
 	$(STAGE) final-spef -i build/stamps/eco.sha -i flow/extract.tcl \
 	  -o $(DESIGN_BUILD)/6_final.spef -- \
 	  env FSE_PLATFORM_DIR=$(PLATFORM_DIR) FSE_DB=$(DESIGN_BUILD)/6_final.odb FSE_SPEF=$(DESIGN_BUILD)/6_final.spef \

@@ -51,19 +51,22 @@ if { [llength $sram_clock] != 11 } {
 # is placed among them. The copies keep the enable and test enable of their original, so the
 # function is unchanged. The builder's tree below each copy is removed after the tree, so the
 # copy drives its registers directly and stands where a leaf buffer would.
-proc split_by_location { members limit } {
-  if { [llength $members] <= $limit } {
+proc split_by_location { members limit { extent 0 } } {
+  if { [llength $members] <= 1 } {
     return [list $members]
   }
   set xs [lmap member $members { lindex $member 1 }]
   set ys [lmap member $members { lindex $member 2 }]
   set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
   set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  if { [llength $members] <= $limit && ($extent == 0 || $width + $height <= $extent) } {
+    return [list $members]
+  }
   set axis [expr { $width >= $height ? 1 : 2 }]
   set sorted [lsort -integer -index $axis $members]
   set half [expr { [llength $sorted] / 2 }]
-  return [concat [split_by_location [lrange $sorted 0 [expr { $half - 1 }]] $limit] \
-    [split_by_location [lrange $sorted $half end] $limit]]
+  return [concat [split_by_location [lrange $sorted 0 [expr { $half - 1 }]] $limit $extent] \
+    [split_by_location [lrange $sorted $half end] $limit $extent]]
 }
 
 set gate_copies {}
@@ -89,7 +92,9 @@ foreach inst [$block getInsts] {
     lassign [$iterm getAvgXY] found x y
     lappend members [list $iterm $x $y]
   }
-  set groups [split_by_location $members 16]
+  # Groups also stop at 40 um of width plus height. Run 7's copies spanned up to 119 um, and the
+  # registers at the far end of the widest were the latest sinks and had the worst clock slew.
+  set groups [split_by_location $members 16 [expr { 40 * $dbu }]]
   foreach group [lrange $groups 1 end] {
     set count [llength $group]
     set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_copy_$copy_index]
@@ -184,12 +189,12 @@ if { [llength $padding] > 0 } {
 }
 
 # SRAM CLOCK PINS ON THE REGISTER TREE
-# Each SRAM gets a buffer of its own on the way to its clock pin, fed from the net above the
-# nearest leaf that clocks registers on the same clock net. An SRAM more than 20 um from that
-# leaf is fed one level higher, from the net that feeds the branch buffer, and so passes one
-# stage fewer than a register, which its 29 fF pin and the long wire make up for. Fed at the
-# branch level, such SRAMs were the latest sinks, 20 ps behind the latest register. Clock gates
-# end the search, so an SRAM never hangs behind a gate.
+# Each SRAM gets a buffer of its own beside its clock pin, fed from the net above the nearest
+# leaf that clocks registers on the same clock net, so it passes as many stages as a register.
+# Its size is chosen once the tree is legal. In run 7 the SRAMs more than 20 um from that leaf
+# were fed one level higher through a BUFx24 halfway along the wire, and the trie banks came out
+# as the earliest sinks after routing (5 ps ahead of the earliest register). Clock gates end the
+# search, so an SRAM never hangs behind a gate.
 proc is_tree_buffer { inst } {
   return [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]
 }
@@ -624,18 +629,13 @@ foreach entry $sram_clock {
       set feed [$iterm getNet]
     }
   }
-  if { $best_distance > 20 * $dbu } {
-    set feed [[[leaf_driver $feed] findITerm A] getNet]
-  }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_$first_vt] sram_clkbuf_$sram_index]
   set leaf [odb::dbNet_create $block sram_clknet_$sram_index]
   $leaf setSigType CLOCK
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $leaf
   [$inst findITerm clk] connect $leaf
-  # Halfway between the driver above and the pin, the buffer splits the long wire in two.
-  lassign [[leaf_driver $feed] getLocation] feed_x feed_y
-  $buffer setLocation [expr { round(($feed_x + $pin_x) / 2) }] [expr { round(($feed_y + $pin_y) / 2) }]
+  $buffer setLocation [expr { round($pin_x) }] [expr { round($pin_y) }]
   $buffer setPlacementStatus PLACED
   puts $hung [format "%-40s %-44s %-44s %8.1f" [$inst getName] [$best getName] [$feed getName] [expr { $best_distance / double($dbu) }]]
   incr sram_index
@@ -679,6 +679,81 @@ estimate_parasitics -placement
 repair_design
 
 set_placement_padding -global -left 1 -right 1
+detailed_placement
+
+# SRAM CLOCK BUFFER SIZES
+# Beside the pin, the buffer drives one short wire, so its size sets its delay with little
+# effect on slew. Each takes the size that brings its SRAM nearest the median register arrival.
+proc sink_pins { inst } {
+  set pins {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend pins [get_pins [$iterm getName]]
+    }
+  }
+  return $pins
+}
+
+# Earliest and latest arrival and worst slew at the pins.
+proc sink_timing { pins } {
+  set arrivals {}
+  set slews {}
+  foreach pin $pins {
+    lappend arrivals [get_property $pin arrival_max_rise]
+    lappend slews [get_property $pin slew_max]
+  }
+  return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+    [tcl::mathfunc::max {*}$slews]]
+}
+
+# Cell delay is not monotonic in size here (into one SRAM pin a BUFx16f is 18 ps faster than a
+# BUFx24), so every size is tried. One is taken only while the slew at the pin stays within
+# 45 ps or within what the present size gives.
+proc best_size { inst sizes target } {
+  global first_vt
+  set pins [sink_pins $inst]
+  set present [[$inst getMaster] getName]
+  lassign [sink_timing $pins] early late slew
+  set bound [expr { max(45.0, $slew) }]
+  set best $present
+  set best_error [expr { abs(($early + $late) / 2 - $target) }]
+  foreach size $sizes {
+    set master [[ord::get_db] findMaster ${size}_ASAP7_75t_$first_vt]
+    if { $master eq "NULL" || [$master getName] eq $present } {
+      continue
+    }
+    $inst swapMaster $master
+    lassign [sink_timing $pins] early late slew
+    set error [expr { abs(($early + $late) / 2 - $target) }]
+    if { $slew <= $bound && $error < $best_error } {
+      set best [$master getName]
+      set best_error $error
+    }
+  }
+  $inst swapMaster [[ord::get_db] findMaster $best]
+}
+
+estimate_parasitics -placement
+set arrivals {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  if { [regexp {^(SDFH|DFF)} [get_property [get_cells -of_objects $pin] ref_name]] } {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+}
+set arrivals [lsort -real $arrivals]
+set target [lindex $arrivals [expr { [llength $arrivals] / 2 }]]
+set buffer_sizes {BUFx24 BUFx16f BUFx12f BUFx12 BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2}
+set sram_sizes [open $out_dir/cts_sram_sizes.txt w]
+puts $sram_sizes [format "%-40s %-20s %10s %8s" sram buffer arrival_ps slew_ps]
+for { set index 0 } { $index < [llength $sram_clock] } { incr index } {
+  set buffer [$block findInst sram_clkbuf_$index]
+  best_size $buffer $buffer_sizes $target
+  lassign [sink_timing [sink_pins $buffer]] early late slew
+  puts $sram_sizes [format "%-40s %-20s %10.1f %8.1f" [[lindex $sram_clock $index 0] getName] \
+    [[$buffer getMaster] getName] $early $slew]
+}
+puts $sram_sizes [format "median register arrival %.1f ps" $target]
+close $sram_sizes
 detailed_placement
 estimate_parasitics -placement
 

@@ -133,9 +133,11 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Nets on every new, resized or moved cell lose their wires and are routed again, and so do
-# the nets of the cells beside them. The router found no access point for untouched pins next
-# to moved cells (DRT-1231) while their old wires stayed.
+# Every signal wire is destroyed, and the detailed route runs again in full from the global
+# route's guides. Run 7 rerouted only the nets of changed cells and their neighbours: the router
+# twice found no access point (DRT-1231) for pins whose cells, neighbours and fill were exactly
+# as before, and it ended with 277 markers of its own. The full route of the routed stage ended
+# with none, and takes less time than the incremental route with its retries did.
 proc destroy_wires { nets } {
   foreach net $nets {
     set wire [$net getWire]
@@ -145,69 +147,26 @@ proc destroy_wires { nets } {
   }
 }
 
-proc add_signal_nets { inst { kept_types {POWER GROUND} } } {
-  global touched_nets
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && [$net getSigType] ni $kept_types } {
-      dict set touched_nets [$net getName] $net
-    }
-  }
-}
-
-set dbu [$block getDefUnits]
-set bin_size [expr { 5 * $dbu }]
-set bins [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  dict lappend bins "[expr { [$box xMin] / $bin_size }],[expr { [$box yMin] / $bin_size }]" $inst
-}
-
-set touched_nets {}
 set touched_cells 0
-set neighbours {}
-# Beside means within 0.5 um in the same row or the rows above and below.
-set halo_x [expr { round(0.5 * $dbu) }]
-set halo_y [expr { round(0.1 * $dbu) }]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [info exists master_before($name)] && $master_before($name) eq [[$inst getMaster] getName]
-       && $location_before($name) eq [$inst getLocation] } {
-    continue
-  }
-  incr touched_cells
-  add_signal_nets $inst
-  set box [$inst getBBox]
-  set x0 [expr { [$box xMin] - $halo_x }]
-  set y0 [expr { [$box yMin] - $halo_y }]
-  set x1 [expr { [$box xMax] + $halo_x }]
-  set y1 [expr { [$box yMax] + $halo_y }]
-  for { set bin_x [expr { $x0 / $bin_size - 1 }] } { $bin_x <= $x1 / $bin_size } { incr bin_x } {
-    for { set bin_y [expr { $y0 / $bin_size - 1 }] } { $bin_y <= $y1 / $bin_size } { incr bin_y } {
-      if { ![dict exists $bins "$bin_x,$bin_y"] } {
-        continue
-      }
-      foreach other [dict get $bins "$bin_x,$bin_y"] {
-        set other_box [$other getBBox]
-        if { [$other_box xMin] <= $x1 && [$other_box xMax] >= $x0
-             && [$other_box yMin] <= $y1 && [$other_box yMax] >= $y0 } {
-          dict set neighbours [$other getName] $other
-        }
-      }
-    }
+  if { ![info exists master_before($name)] || $master_before($name) ne [[$inst getMaster] getName]
+       || $location_before($name) ne [$inst getLocation] } {
+    incr touched_cells
   }
 }
-# A neighbour's clock net keeps its wires. Clock nets span the die under their spacing rule,
-# and rerouted in a finished layout they left 236 violations that the router could not clear.
-foreach other [dict values $neighbours] {
-  add_signal_nets $other {POWER GROUND CLOCK}
+set signal_nets {}
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} } {
+    lappend signal_nets $net
+  }
 }
-destroy_wires [dict values $touched_nets]
-summary "ECO cells %d, cells beside them %d, nets rerouted %d" $touched_cells [dict size $neighbours] [dict size $touched_nets]
+summary "ECO cells %d, signal nets rerouted %d" $touched_cells [llength $signal_nets]
 
 global_route -end_incremental -congestion_report_file $out_dir/eco_congestion.rpt
 estimate_parasitics -global_routing
 report_corners "ECO, global route"
+destroy_wires $signal_nets
 
 # FILL AND DETAILED ROUTE
 source $flow_dir/fill.tcl

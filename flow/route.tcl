@@ -45,15 +45,21 @@ estimate_parasitics -global_routing
 report_corners "global route"
 
 # REPAIR AT GLOBAL ROUTE
+# Run 7 repaired to +0.2 ps of setup and +4.2 ps of hold here, and the extracted route then read
+# -19.1 ps of setup (an AXI4-Lite to core path through weak, high-slew cells) and -9.1 ps of hold
+# at FF (scan and reset inputs into late leaves). The margins cover those shifts, so that the
+# routed database needs no ECO round or a short one.
+set setup_margin 20
+set hold_margin 15
 set setup_wns [corner_slack WC max]
 set hold_wns [expr { min([corner_slack WC min], [corner_slack BC min]) }]
-if { $setup_wns < 0 || $hold_wns < 0 } {
+if { $setup_wns < $setup_margin || $hold_wns < $hold_margin } {
   global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 5
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 5
   set hold_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
   unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin 5 -setup_margin 0
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 0
   set_dont_use $hold_cells
   set_placement_padding -global -left 1 -right 1
   detailed_placement
