@@ -130,13 +130,16 @@ foreach inst [$block getInsts] {
 }
 # Copies of 24 registers on an ICGx8DC and of 9 to 16 on an ICGx4 gave clock pins up to 78 ps
 # of slew at TT, over the 60 ps limit, so groups stop at 16 and every copy over 8 loads gets
-# the ICGx8DC.
+# the ICGx8DC. A copy of one or two registers gets an ICGx1: in run 8's tree such a copy on an
+# ICGx2 was the earliest sink, 6 ps ahead of the next.
 foreach copy $gate_copies {
   set loads [expr { [llength [[[$copy findITerm GCLK] getNet] getITerms]] - 1 }]
   if { $loads > 8 } {
     $copy swapMaster [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_$first_vt]
   } elseif { $loads > 3 } {
     $copy swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_$first_vt]
+  } elseif { $loads <= 2 } {
+    $copy swapMaster [[ord::get_db] findMaster ICGx1_ASAP7_75t_$first_vt]
   }
 }
 if { [llength $divider_gate] != 1 } {
@@ -628,6 +631,20 @@ foreach entry $sram_clock {
     if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
       set feed [$iterm getNet]
     }
+  }
+  # A feed driver far from the pin would carry the long wire for all its loads, so the SRAM gets a
+  # branch buffer of its own beside that driver, fed one level higher.
+  set feed_driver [leaf_driver $feed]
+  lassign [$feed_driver getLocation] driver_x driver_y
+  if { abs($driver_x - $pin_x) + abs($driver_y - $pin_y) > 20 * $dbu } {
+    set branch [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_$first_vt] sram_clkdrv_$sram_index]
+    set branch_net [odb::dbNet_create $block sram_clkbranch_$sram_index]
+    $branch_net setSigType CLOCK
+    [$branch findITerm A] connect [[$feed_driver findITerm A] getNet]
+    [$branch findITerm Y] connect $branch_net
+    $branch setLocation $driver_x $driver_y
+    $branch setPlacementStatus PLACED
+    set feed $branch_net
   }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_$first_vt] sram_clkbuf_$sram_index]
   set leaf [odb::dbNet_create $block sram_clknet_$sram_index]
