@@ -168,11 +168,13 @@ The tree is built in ``flow/cts.tcl`` from the ``clk`` pin at the southwest corn
 builder for the register tree, with M5 wire parasitics for the clock, BUFx24 above the leaves and
 BUFx16f at the leaves, and add these steps of our own around it:
 
-- Every clock gate except the divider's is copied once for each group of at most 16 of its
-  registers, split by location, and each copy is placed among its registers. A copy keeps the
-  enable and test enable of its original, so the function is unchanged (equivalence is checked at
-  sign-off). Copies with more than 8 loads are ICGx8DC and those with 4 to 8 are ICGx4. Groups of
-  24 had left 30 register clock pins at 78 ps of slew at TT, over the 60 ps limit.
+- Every clock gate except the divider's is copied once for each group of its registers, split by
+  location until a group holds at most 16 registers and spans at most 40 um of width plus height.
+  Each copy is placed among its registers. A copy keeps the enable and test enable of its original,
+  so the function is unchanged (equivalence is checked at sign-off). Copies with more than 8 loads
+  are ICGx8DC, those with 4 to 8 are ICGx4 and those with one or two are ICGx1. Groups of 24 had
+  left 30 register clock pins at 78 ps of slew at TT, over the 60 ps limit, and groups up to 119 um
+  wide held the latest sinks.
 - A BUFx24 stands beside the pin and drives the trunk, with one BUFx24 repeater on the 175 um
   from the pin to the centre of the sinks. The builder's two root buffers there are removed, so
   the repeater drives the first level of the tree. The divider's gate is fed from that repeater,
@@ -184,11 +186,13 @@ BUFx16f at the leaves, and add these steps of our own around it:
   gets siblings on its input net, each taking the loads on its side. Every buffer above the
   leaves is a BUFx24 and stands at the centre of its loads.
 - The eleven SRAM clock pins are taken off the clock net before the tree. Afterwards each gets a
-  BUFx24 of its own halfway between the macro's pin and its feeding buffer. That is the buffer
-  above the nearest register leaf, or, for a macro more than 20 um from that leaf, the one a
-  level higher, since the macro's 29 fF pin and the longer wire make up for the stage.
+  buffer of its own beside the macro's pin, fed from the net above the nearest register leaf, so
+  that the SRAM passes as many stages as a register. Where the driver of that net stands more than
+  20 um from the pin, a BUFx24 beside that driver, fed one level higher, carries the long wire
+  instead, so the driver's other loads do not see it. Once the tree is legal, each SRAM buffer takes
+  the size that brings its SRAM nearest the median register arrival.
 - The builder's double-spacing rule is taken off every net that drives a register or an SRAM.
 
 The limits are 350 ps of insertion (420 ps through the divider) and 80 ps of skew for each clock at
 every corner, measured by ``scripts/check_clock_tree.tcl``. The figures of each run are in
-``runs/``. The slow corner's insertion is not met yet (``signoff/pending``).
+``runs/``.
