@@ -59,7 +59,7 @@ proc split_by_location { members limit { extent 0 } } {
   set ys [lmap member $members { lindex $member 2 }]
   set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
   set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
-  if { [llength $members] <= $limit && ($extent == 0 || $width + $height <= $extent) } {
+  if { [llength $members] <= $limit && ($extent == 0 || [llength $members] < 6 || $width + $height <= $extent) } {
     return [list $members]
   }
   set axis [expr { $width >= $height ? 1 : 2 }]
@@ -92,8 +92,10 @@ foreach inst [$block getInsts] {
     lassign [$iterm getAvgXY] found x y
     lappend members [list $iterm $x $y]
   }
-  # Groups also stop at 40 um of width plus height. Run 7's copies spanned up to 119 um, and the
-  # registers at the far end of the widest were the latest sinks and had the worst clock slew.
+  # Groups of six or more also stop at 40 um of width plus height. Run 7's copies spanned up to
+  # 119 um, and the registers at the far end of the widest were the latest sinks and had the worst
+  # clock slew. Run 9 split groups of any size, and its copies of one and two registers were the
+  # earliest and the latest sinks after routing.
   set groups [split_by_location $members 16 [expr { 40 * $dbu }]]
   foreach group [lrange $groups 1 end] {
     set count [llength $group]
@@ -130,16 +132,13 @@ foreach inst [$block getInsts] {
 }
 # Copies of 24 registers on an ICGx8DC and of 9 to 16 on an ICGx4 gave clock pins up to 78 ps
 # of slew at TT, over the 60 ps limit, so groups stop at 16 and every copy over 8 loads gets
-# the ICGx8DC. A copy of one or two registers gets an ICGx1: in run 8's tree such a copy on an
-# ICGx2 was the earliest sink, 6 ps ahead of the next.
+# the ICGx8DC.
 foreach copy $gate_copies {
   set loads [expr { [llength [[[$copy findITerm GCLK] getNet] getITerms]] - 1 }]
   if { $loads > 8 } {
     $copy swapMaster [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_$first_vt]
   } elseif { $loads > 3 } {
     $copy swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_$first_vt]
-  } elseif { $loads <= 2 } {
-    $copy swapMaster [[ord::get_db] findMaster ICGx1_ASAP7_75t_$first_vt]
   }
 }
 if { [llength $divider_gate] != 1 } {
