@@ -150,8 +150,11 @@ given the same number of stages: skew is 66.9 ps and the divided clock 309.9 ps 
 clock's insertion is still 380.1 ps (``runs/04-second-pass.rst``). In run 7 the gate copies hang as
 leaves on the register tree and its levels are split to 10 loads. On the final database the core
 clock's insertion is 334.0 ps at SS and the divided clock's 277.6 ps, and skew is 66.4 ps at TT and
-62.5 ps at FF but 80.3 ps at SS, between two SRAM clock pins (``runs/06-fourth-pass.rst``). R8 is
-therefore still missed at SS, by 0.3 ps of skew, and stands in ``signoff/pending``.
+62.5 ps at FF but 80.3 ps at SS, between two SRAM clock pins (``runs/06-fourth-pass.rst``). Run 9
+feeds the SRAMs at the register leaf level, splits wide gate copy groups and puts ICGx1 gates on the
+smallest copies; two of those copies then set 93.4 ps of skew at SS, and the ICGx1 copies 81.4 ps of
+clock-pin slew at TT (``runs/07-fifth-pass.rst``). R8 is therefore still missed at SS, best by 0.3 ps
+of skew in run 7, and stands in ``signoff/pending``.
 
 Smaller corrections:
 

@@ -7,7 +7,8 @@ instantiates two copies, one per direction. Both copies use the same views, and 
 connect, clock and time the block. Ports, registers and reset behaviour are specified in the interface
 document, and the outline and grid in *Floorplan and power grid*.
 
-The current database is that of run 7, built from a clean checkout at commit a8d2383. The views were
+These notes describe the database of run 7, built from a clean checkout at commit a8d2383, which is
+the best so far: run 9 (commit 03f4157) missed clock-pin slew and skew, as the README says. The views were
 written from it at commit 67a8df7, which corrected the abstract's obstructions. Every figure below comes
 from that database, and the tables will be refreshed after the next run. The block meets every sign-off
 check, but our own clock check still misses core clock skew at SS by 0.3 ps (see the README, Status).
