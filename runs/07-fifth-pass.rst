@@ -246,7 +246,12 @@ After routing, the earliest sink is the one-register copy ``u_ingress.u_head_gat
 (345.9 ps, 16.3 ps behind the next). Without those two the spread is 73.7 ps, and the SRAMs lie
 inside it (the security-group SRAM, latest of them, at 325.9 ps). Commit 9f32ae0 takes out the ICGx1
 rule and splits only groups of six or more by extent. On the same placement its whole tree stage reads
-348.5 ps and 61.0 ps at SS, estimated; it has not been routed.
+348.5 ps and 61.0 ps at SS, estimated. After that, a route-only trial from run 9's placement (tree,
+global and detailed route at 10 threads, extraction, no ECO round; 12,745 to 0 router violations)
+read 349.7 ps of insertion and 80.7 ps of skew at SS (``u_fst.s2_key[47]`` at 269.0 ps to
+``u_trie.result1_word[0]``), 66.5 and 58.7 ps at TT and FF, with setup at -7.5 ps after the repair
+at global route. So that tree misses skew by 0.7 ps and leaves 0.3 ps of insertion before any ECO
+round; it has had no ECO round, views or sign-off run.
 
 Everything else passes on run 9's database:
 
