@@ -39,7 +39,7 @@ route: cts
 
 # The ECO round copies the routed database when extracted timing shows no violation.
 eco: route
-	$(STAGE) eco -i build/stamps/route-spef.sha -i flow/eco.tcl -i flow/fill.tcl $(BACK_COMMON) \
+	$(STAGE) eco -i build/stamps/route-spef.sha -i flow/eco.tcl -i flow/clock_trim.tcl -i flow/fill.tcl $(BACK_COMMON) \
 	  -o $(DESIGN_BUILD)/6_final.odb -o $(DESIGN_BUILD)/6_final.def -o $(DESIGN_BUILD)/6_final.v -- \
 	  $(BACK_ENV) FSE_SPEF=$(DESIGN_BUILD)/5_route.spef FSE_ECO_ROUND=$(ECO_ROUND) \
 	  openroad -threads $(ROUTE_THREADS) -no_init -no_splash -exit -log $(BACK_LOGS)/6_eco.log flow/eco.tcl

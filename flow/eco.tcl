@@ -38,7 +38,15 @@ report_checks -corner BC -path_delay min -group_path_count 20 -endpoint_path_cou
 report_checks -corner WC -path_delay min -group_path_count 20 -endpoint_path_count 1 \
   -fields {slew cap fanout} -digits 1 > $out_dir/eco_before_hold_WC.txt
 
-set violated [expr { [corner_slack WC max] < 0 || [corner_slack WC min] < 0 || [corner_slack BC min] < 0 }]
+# The clock leaves are trimmed in the round when the extracted spread at SS is over the trim's
+# aim or a leaf's clock-pin slew is over its bound (flow/clock_trim.tcl).
+source $flow_dir/clock_trim.tcl
+lassign [trim_spread [trim_sinks]] first first_driver last last_driver slewed
+summary "clock spread, routed      %8.1f ps (%.1f to %.1f), %d leaves over the slew bound" \
+  [expr { $last - $first }] $first $last [llength $slewed]
+set trim_needed [expr { $last - $first > $trim_aim || [llength $slewed] > 0 }]
+set violated [expr { [corner_slack WC max] < 0 || [corner_slack WC min] < 0 || [corner_slack BC min] < 0
+                     || $trim_needed }]
 set eco_round [expr { [info exists ::env(FSE_ECO_ROUND)] ? $::env(FSE_ECO_ROUND) : 1 }]
 if { !$violated || !$eco_round } {
   summary [expr { $violated ? "ECO round left out by a quick pass, the routed database is final"
@@ -60,6 +68,10 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+if { $trim_needed } {
+  clock_trim $out_dir/eco_clock_trim.txt
+}
 
 # Extracted wires left a few long nets over the 320 ps slew limit at SS, so the electrical
 # repair runs with a margin ahead of the timing repair.

@@ -1,0 +1,267 @@
+# CLOCK LEAF TRIM ON EXTRACTED WIRES
+# Sourced by eco.tcl with extracted parasitics loaded. The tree stage balances the leaves with
+# the clock wires estimated on one layer everywhere. After routing, the tree buffers at the edge
+# of the die came out about 22 ps earlier than estimated and those at the centre 1 to 5 ps
+# (route-only trial of the tree at 9f32ae0), so the central leaves ended the spread: a gate
+# copy on an ICGx2 with three registers over 44 um was the latest sink at SS, 12 ps behind the
+# next, with 75 ps of clock slew. Here each leaf driver at either end of the spread is tried at
+# every size of its kind with the extracted wires, and keeps the size that pulls its end in
+# without becoming the other end or worsening the slew at its pins. Only sizes change; the
+# round's placement and routing steps then make them legal.
+#
+# Needs: a loaded design with core_clk defined and parasitics read, the procedure summary.
+# Sets ::trim_changes (drivers resized) and ::trim_before and ::trim_after (spread in ps).
+
+# Aim for the spread at SS, under the 80 ps limit with room for the round's new routes.
+set trim_aim [expr { [info exists ::env(FSE_TRIM_AIM)] ? $::env(FSE_TRIM_AIM) : 66.0 }]
+# Clock-pin slew at SS over which a driver is sized up (the limit is 60 ps at TT).
+set trim_slew 55.0
+
+set trim_sizes(ICG) {ICGx2 ICGx3 ICGx4 ICGx5 ICGx5p33DC ICGx6p67DC ICGx8DC}
+set trim_sizes(BUF) {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+
+# Sinks as scripts/check_clock_tree.tcl counts them: core_clk clock pins, gates left out, and
+# a register behind the divider counted for axil_clk alone. Each sink is listed under the
+# instance that drives its clock net.
+proc trim_sinks {} {
+  set divided {}
+  foreach pin [all_registers -clock axil_clk -clock_pins] {
+    dict set divided [get_full_name $pin] 1
+  }
+  set by_driver {}
+  set skipped {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set name [get_full_name $pin]
+    if { [string match ICG* [get_property [get_cells -of_objects $pin] ref_name]] } {
+      continue
+    }
+    set drivers [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if { [llength $drivers] != 1 } {
+      error "clock trim: [llength $drivers] drivers on the clock net of $name"
+    }
+    set cell [get_cells -of_objects $drivers]
+    set driver [get_full_name $cell]
+    set ::trim_inst($driver) [sta::sta_to_db_inst $cell]
+    if { [dict exists $divided $name] } {
+      dict set skipped $driver 1
+      continue
+    }
+    dict lappend by_driver $driver $pin
+  }
+  # A driver that also clocks axil_clk registers is left as it is.
+  foreach driver [dict keys $skipped] {
+    dict unset by_driver $driver
+  }
+  return $by_driver
+}
+
+# Earliest and latest arrival and worst slew at a list of pins.
+proc trim_timing { pins } {
+  set arrivals {}
+  set slews {}
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if { ![string is double -strict $arrival] } {
+      error "clock trim: no clock arrival at [get_full_name $pin]"
+    }
+    lappend arrivals $arrival
+    lappend slews [get_property $pin slew_max]
+  }
+  return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+    [tcl::mathfunc::max {*}$slews]]
+}
+
+# Spread over every driver: earliest, latest, their drivers, and the drivers over the slew bound.
+proc trim_spread { by_driver } {
+  set early {}
+  set late {}
+  set slewed {}
+  dict for {driver pins} $by_driver {
+    lassign [trim_timing $pins] first last slew
+    if { $early eq "" || $first < [lindex $early 0] } {
+      set early [list $first $driver]
+    }
+    if { $late eq "" || $last > [lindex $late 0] } {
+      set late [list $last $driver]
+    }
+    if { $slew > $::trim_slew } {
+      lappend slewed $driver
+    }
+  }
+  return [list {*}$early {*}$late $slewed]
+}
+
+# The net that clocks a driver: CLK of a gate, A of a buffer.
+proc trim_input_net { inst } {
+  foreach terminal {CLK A} {
+    set iterm [$inst findITerm $terminal]
+    if { $iterm ne "NULL" } {
+      return [[$iterm getNet] getName]
+    }
+  }
+  error "clock trim: no clock input on [$inst getName]"
+}
+
+# A size changes the load on the driver's parent, and so the arrivals of every driver that
+# hangs on the same net, and of the parent's own sinks. These are the affected drivers.
+proc trim_affected { by_driver driver } {
+  set net [trim_input_net $::trim_inst($driver)]
+  set affected {}
+  dict for {other pins} $by_driver {
+    if { [trim_input_net $::trim_inst($other)] eq $net } {
+      lappend affected $other
+    } else {
+      foreach iterm [$::trim_inst($other) getITerms] {
+        if { [$iterm isOutputSignal] && [[$iterm getNet] getName] eq $net } {
+          lappend affected $other
+        }
+      }
+    }
+  }
+  return $affected
+}
+
+# Earliest and latest arrival, and worst slew, over a list of drivers.
+proc trim_group { by_driver drivers } {
+  set first 1e9
+  set last -1e9
+  set worst 0.0
+  foreach driver $drivers {
+    lassign [trim_timing [dict get $by_driver $driver]] early late slew
+    set first [expr { min($first, $early) }]
+    set last [expr { max($last, $late) }]
+    set worst [expr { max($worst, $slew) }]
+  }
+  return [list $first $last $worst]
+}
+
+# Tries every size of the driver's kind and keeps the one that gives the least spread over the
+# whole tree, the slew at the affected pins staying within 45 ps or within what the present size
+# gives. At equal spread, end decides: late pulls the driver's latest sink in, early pushes its
+# earliest out, slew takes the least slew at its own pins.
+proc trim_driver { by_driver driver end } {
+  set inst $::trim_inst($driver)
+  set present [[$inst getMaster] getName]
+  if { ![regexp {^(ICG|BUF)\S*_ASAP7_75t_(\w)$} $present -> kind vt] } {
+    return ""
+  }
+  set affected [trim_affected $by_driver $driver]
+  set others {}
+  dict for {other pins} $by_driver {
+    if { [lsearch -exact $affected $other] < 0 } {
+      lappend others $other
+    }
+  }
+  lassign [trim_group $by_driver $others] others_first others_last
+  set pins [dict get $by_driver $driver]
+  lassign [trim_group $by_driver $affected] first last worst
+  set bound [expr { max(45.0, $worst) }]
+  set best $present
+  set best_score [trim_score $end $pins $others_first $others_last $first $last]
+  foreach size $::trim_sizes($kind) {
+    set master [[ord::get_db] findMaster ${size}_ASAP7_75t_$vt]
+    if { $master eq "NULL" } {
+      error "clock trim: no master ${size}_ASAP7_75t_$vt"
+    }
+    if { [$master getName] eq $present } {
+      continue
+    }
+    $inst swapMaster $master
+    lassign [trim_group $by_driver $affected] first last worst
+    if { $worst > $bound } {
+      continue
+    }
+    set score [trim_score $end $pins $others_first $others_last $first $last]
+    if { [lindex $score 0] < [lindex $best_score 0] - 0.05
+         || ([lindex $score 0] < [lindex $best_score 0] + 0.05 && [lindex $score 1] < [lindex $best_score 1] - 0.05) } {
+      set best [$master getName]
+      set best_score $score
+    }
+  }
+  $inst swapMaster [[ord::get_db] findMaster $best]
+  return [expr { $best eq $present ? "" : "$present $best" }]
+}
+
+# Spread over the whole tree, and the end's own figure; lower is better in both.
+proc trim_score { end pins others_first others_last first last } {
+  set spread [expr { max($others_last, $last) - min($others_first, $first) }]
+  lassign [trim_timing $pins] early late slew
+  switch $end {
+    late { return [list $spread $late] }
+    early { return [list $spread [expr { -$early }]] }
+    slew { return [list $spread $slew] }
+  }
+}
+
+proc clock_trim { report } {
+  set by_driver [trim_sinks]
+  set handle [open $report w]
+  puts $handle [format "%-50s %-22s %-22s %8s %8s %8s" driver before after early_ps late_ps slew_ps]
+  lassign [trim_spread $by_driver] first first_driver last last_driver slewed
+  set ::trim_before [expr { $last - $first }]
+  set ::trim_changes 0
+  set done {}
+  for { set step 0 } { $step < 60 } { incr step } {
+    lassign [trim_spread $by_driver] first first_driver last last_driver slewed
+    set open_slew {}
+    foreach driver $slewed {
+      if { [lsearch -exact $done "slew $driver"] < 0 } {
+        lappend open_slew $driver
+      }
+    }
+    set slewed $open_slew
+    if { [llength $slewed] > 0 } {
+      set end slew
+      set driver [lindex $slewed 0]
+    } elseif { $last - $first <= $::trim_aim } {
+      break
+    } else {
+      # The end further from the middle of the spread is worked first; an end whose driver has
+      # no better size leaves the other end to be worked, and the trim stops when neither has.
+      set middle [trim_middle $by_driver]
+      set ends [expr { $last - $middle >= $middle - $first
+                       ? [list late $last_driver early $first_driver]
+                       : [list early $first_driver late $last_driver] }]
+      set end ""
+      foreach {candidate_end candidate} $ends {
+        if { [lsearch -exact $done "$candidate_end $candidate"] < 0 } {
+          set end $candidate_end
+          set driver $candidate
+          break
+        }
+      }
+      if { $end eq "" } {
+        break
+      }
+    }
+    lappend done "$end $driver"
+    set pins [dict get $by_driver $driver]
+    set change [trim_driver $by_driver $driver $end]
+    if { $change eq "" } {
+      continue
+    }
+    lassign [trim_timing $pins] early late slew
+    puts $handle [format "%-50s %-22s %-22s %8.1f %8.1f %8.1f" $driver {*}$change $early $late $slew]
+    incr ::trim_changes
+  }
+  lassign [trim_spread $by_driver] first first_driver last last_driver slewed
+  set ::trim_after [expr { $last - $first }]
+  puts $handle [format "spread before %.1f ps, after %.1f ps (%.1f to %.1f), %d drivers resized" \
+    $::trim_before $::trim_after $first $last $::trim_changes]
+  puts $handle "earliest under $first_driver, latest under $last_driver"
+  close $handle
+  summary "clock trim: spread %.1f ps before, %.1f after, %d drivers resized" \
+    $::trim_before $::trim_after $::trim_changes
+}
+
+# Median register arrival.
+proc trim_middle { by_driver } {
+  set arrivals {}
+  dict for {driver pins} $by_driver {
+    foreach pin $pins {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  return [lindex $arrivals [expr { [llength $arrivals] / 2 }]]
+}
