@@ -169,12 +169,15 @@ builder for the register tree, with M5 wire parasitics for the clock, BUFx24 abo
 BUFx16f at the leaves, and add these steps of our own around it:
 
 - Every clock gate except the divider's is copied once for each group of its registers, split by
-  location until a group holds at most 16 registers and spans at most 40 um of width plus height.
-  Each copy is placed among its registers. A copy keeps the enable and test enable of its original,
-  so the function is unchanged (equivalence is checked at sign-off). Copies with more than 8 loads
-  are ICGx8DC, those with 4 to 8 are ICGx4 and those with one or two are ICGx1. Groups of 24 had
-  left 30 register clock pins at 78 ps of slew at TT, over the 60 ps limit, and groups up to 119 um
-  wide held the latest sinks.
+  location until a group holds at most 16 registers; a group of six or more is also split until it
+  spans at most 40 um of width plus height. Each copy is placed among its registers. A copy keeps
+  the enable and test enable of its original, so the function is unchanged (equivalence is checked
+  at sign-off). Copies with more than 8 loads are ICGx8DC, those with 4 to 8 are ICGx4, and those
+  with one to three keep the ICGx2 of the RTL. Groups of 24 had left 30 register clock pins at
+  78 ps of slew at TT, over the 60 ps limit, and groups up to 119 um wide held the latest sinks.
+  Run 9 split groups of every size by extent and put ICGx1 on copies of one and two registers: its
+  one-register copy was the earliest sink and a two-register copy the latest, with 81.4 ps of
+  clock-pin slew at TT.
 - A BUFx24 stands beside the pin and drives the trunk, with one BUFx24 repeater on the 175 um
   from the pin to the centre of the sinks. The builder's two root buffers there are removed, so
   the repeater drives the first level of the tree. The divider's gate is fed from that repeater,
@@ -192,6 +195,19 @@ BUFx16f at the leaves, and add these steps of our own around it:
   instead, so the driver's other loads do not see it. Once the tree is legal, each SRAM buffer takes
   the size that brings its SRAM nearest the median register arrival.
 - The builder's double-spacing rule is taken off every net that drives a register or an SRAM.
+
+The tree stage sees the clock wires estimated with M5's resistance everywhere. After routing
+and extraction the buffers at the edge of the die came out about 22 ps earlier than that estimate
+and those at the centre 1 to 5 ps, so central leaves end the spread (route-only trial of commit
+9f32ae0: 80.7 ps at SS, the latest sink a three-register gate copy on an ICGx2 over 44 um, 12 ps
+behind the next). The ECO round therefore trims the leaves on the extracted wires
+(``flow/clock_trim.tcl``): while the spread at SS is over 66 ps, the leaf driver at the end further
+from the median register arrival is tried at every size of its kind (ICGx2 to ICGx8DC, BUFx2 to
+BUFx24), and keeps the size that gives the least spread over the whole tree, counting the drivers
+that share its input net, whose arrivals move with its input load. A leaf with more than 55 ps of
+clock-pin slew at SS is sized for the least slew that does not widen the spread. Only sizes change;
+the round's legalisation and full reroute follow. On the trial's database this read 65.5 ps of
+spread and 335.2 ps of insertion at SS after 11 drivers were resized.
 
 The limits are 350 ps of insertion (420 ps through the divider) and 80 ps of skew for each clock at
 every corner, measured by ``scripts/check_clock_tree.tcl``. The figures of each run are in
