@@ -20,7 +20,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/1_synth.v
 SYNTH_DB := $(SYNTH_DIR)/1_synth.odb
 
 .PHONY: platform synth synth-report synth-timing check-slvt check-slvt-selftest floorplan pdn place picture-final \
-  check-floorplan check-place check-place-selftest check-floorplan-selftest picture signoff-early signoff-function signoff ci scan-shift scan-shift-selftest xcheck
+  check-floorplan check-place check-place-selftest check-floorplan-selftest picture worst-paths signoff-early signoff-function signoff ci scan-shift scan-shift-selftest xcheck
 
 define newline
 
@@ -117,6 +117,13 @@ picture: place
 picture-final: gds
 	$(PYTHON_EXE) scripts/gds_picture.py $(DESIGN_BUILD)/6_final.gds runs/layout.png \
 	  --layers $(PLATFORM_DIR)/KLayout/asap7.lyp
+
+# Excerpts of the worst setup and hold paths at SS and FF from the whole sign-off run, for the run
+# record: make worst-paths RUN_LABEL="run N, commit C" RUN_PATHS=runs/runN_worst_paths.txt
+RUN_LABEL ?= this build
+RUN_PATHS ?= $(BUILD)/worst_paths.txt
+worst-paths:
+	python3 scripts/worst_paths.py $(patsubst $(CURDIR)/%,%,$(SIGNOFF_OUT))/full "$(RUN_LABEL)" $(RUN_PATHS)
 
 include flow/back.mk
 
