@@ -81,7 +81,8 @@ sign-off faults check requires the named bench run to fail on it.
      - high
      - The tree builder builds the tree from the pin with its wire model on M5 and a large root buffer. A
        hand trunk is only a fallback.
-     - Clock tree stage and its insertion and skew report at every corner
+     - ``scripts/check_clock_tree.tcl`` on the final database with extracted parasitics at every
+       corner, and sign-off's clock-pin slew (run 10)
    * - R9
      - With SLVT removed, the platform's default is RVT alone. Insertion then reaches about 403 ps and the
        trie step about 1,050 ps.
@@ -153,8 +154,11 @@ clock's insertion is 334.0 ps at SS and the divided clock's 277.6 ps, and skew i
 62.5 ps at FF but 80.3 ps at SS, between two SRAM clock pins (``runs/06-fourth-pass.rst``). Run 9
 feeds the SRAMs at the register leaf level, splits wide gate copy groups and puts ICGx1 gates on the
 smallest copies; two of those copies then set 93.4 ps of skew at SS, and the ICGx1 copies 81.4 ps of
-clock-pin slew at TT (``runs/07-fifth-pass.rst``). R8 is therefore still missed at SS, best by 0.3 ps
-of skew in run 7, and stands in ``signoff/pending``.
+clock-pin slew at TT (``runs/07-fifth-pass.rst``). Run 10 takes the ICGx1 gates out again and
+trims the clock leaves on extracted wires in the ECO round. On its final database, with extracted
+parasitics, the core clock's insertion is 334.9 ps and its skew 66.3 ps at SS, 55.5 ps at TT and
+51.3 ps at FF, the divided clock's insertion is 280.3 ps at SS, and sign-off reads 36.2 ps of
+clock-pin slew at TT (``runs/08-release.rst``). R8 passes at every corner in run 10.
 
 Smaller corrections:
 
