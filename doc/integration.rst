@@ -7,11 +7,11 @@ instantiates two copies, one per direction. Both copies use the same views, and 
 connect, clock and time the block. Ports, registers and reset behaviour are specified in the interface
 document, and the outline and grid in *Floorplan and power grid*.
 
-These notes describe the database of run 7, built from a clean checkout at commit a8d2383, which is
-the best so far: run 9 (commit 03f4157) missed clock-pin slew and skew, as the README says. The views were
-written from it at commit 67a8df7, which corrected the abstract's obstructions. Every figure below comes
-from that database, and the tables will be refreshed after the next run. The block meets every sign-off
-check, but our own clock check still misses core clock skew at SS by 0.3 ps (see the README, Status).
+These notes describe the database of run 10, built from an empty ``build/`` by one ``make signoff`` at
+commit 914c985. It is release 1.0, and the views were written by the same run. Every figure below comes
+from that database. The block is signed off. The sign-off run inside ``make signoff`` and the release run
+on the same database both ended in SIGNOFF PASS, and our own clock check passes, with 334.9 ps of
+``core_clk`` insertion and 66.3 ps of skew at SS, 55.5 ps at TT and 51.3 ps at FF.
 
 Views
 -----
@@ -22,7 +22,7 @@ session of its own for its Liberty model, because a session with several corners
 slow corner's clock-to-output. The target ends with ``views-check``, which reads every view back.
 ``make gds`` writes the GDS with KLayout, and ``make signoff`` builds both.
 
-.. list-table:: Hand-off views, run 7, commit a8d2383, views of 67a8df7
+.. list-table:: Hand-off views, run 10, commit 914c985
    :header-rows: 1
    :widths: 14 30 20 36
 
@@ -41,7 +41,7 @@ slow corner's clock-to-output. The target ends with ``views-check``, which reads
    * - Netlist
      - ``sopris_fse.v``
      - none
-     - 160,192 instances, of which 111,066 are fill, decap and tap cells kept for LVS at the top
+     - 160,905 instances, of which 111,378 are fill, decap and tap cells kept for LVS at the top
    * - Constraints
      - ``sopris_fse_func.sdc``, ``sopris_fse_shift.sdc``
      - func, shift
@@ -72,7 +72,7 @@ supply straps. The abstract obstructs M1 to M9 over the whole die except the pin
 place nothing and route nothing over the block. Signal pins are 0.2 um deep at the die edge, and each
 bus is in bit order.
 
-.. list-table:: Pin groups, abstract of run 7, commit a8d2383, coordinates from the die's lower left
+.. list-table:: Pin groups, abstract of run 10, commit 914c985, coordinates from the die's lower left
    :header-rows: 1
    :widths: 40 8 18 34
 
@@ -104,7 +104,7 @@ bus is in bit order.
 ``VDD`` and ``VSS`` are the block's only supply pins. They are 1.6 um straps, horizontal on M8 and
 vertical on M9. The straps of one net are 41.04 um apart, and the two nets alternate every 20.52 um.
 
-.. list-table:: Supply pins, abstract of run 7, commit a8d2383
+.. list-table:: Supply pins, abstract of run 10, commit 914c985
    :header-rows: 1
    :widths: 10 45 45
 
@@ -127,7 +127,7 @@ their drops add. Our figure assumes ideal supplies on the M9 pin shapes, so the 
 those straps adds to it. We had planned on 1% per rail for the block and sized the straps for 46.5 mW.
 The sign-off run measured more power and more drop, which leaves the top the rest:
 
-.. list-table:: Static IR drop per copy, sign-off run on run 7, commit a8d2383, reference workload at TT
+.. list-table:: Static IR drop per copy, sign-off run on run 10, commit 914c985, reference workload at TT
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -136,15 +136,15 @@ The sign-off run measured more power and more drop, which leaves the top the res
      - Share of 0.7 V
      - Left for the top
    * - ``VDD``
-     - 9.95 mV
+     - 9.97 mV
      - 1.42%
      - 1.58% (11.0 mV)
    * - ``VSS``
-     - 8.79 mV
-     - 1.26%
-     - 1.74% (12.2 mV)
+     - 8.74 mV
+     - 1.25%
+     - 1.75% (12.3 mV)
 
-Each copy draws 54.1 mW on that workload, and 43.2 mW of it is the estimated SRAM power, so both the power
+Each copy draws 54.2 mW on that workload, and 43.2 mW of it is the estimated SRAM power, so both the power
 and the drop are estimates.
 
 Clocks
@@ -155,10 +155,11 @@ the trunk, and the divider's gate is fed from the trunk repeater, so both trees 
 block. The port budgets are counted from the mean clock arrival at our port registers. The top should
 therefore balance its registers that face our ports to that mean, not to the latest sink. Insertion,
 earliest sink and skew come from ``scripts/check_clock_tree.tcl`` (late arrivals with the 5% derate). The
-means come from the sign-off run (midway between early and late arrival). The latest and earliest
-core clock sinks at SS are SRAM clock pins, so insertion and skew rest partly on the SRAMs' typical view.
+means come from the sign-off run (midway between early and late arrival). The SRAM clock pins are among
+the sinks, but at every corner the latest and earliest core clock sinks are registers (at SS
+``u_fst.g_entry[2].entry[113]`` and ``u_fst.s3_key[49]``).
 
-.. list-table:: Clock arrival in ps, run 7, commit a8d2383, final database, extracted parasitics
+.. list-table:: Clock arrival in ps, run 10, commit 914c985, final database, extracted parasitics
    :header-rows: 1
    :widths: 46 18 18 18
 
@@ -167,41 +168,41 @@ core clock sinks at SS are SRAM clock pins, so insertion and skew rest partly on
      - TT
      - FF
    * - ``core_clk`` insertion, latest sink (limit 350)
-     - 334.0
-     - 266.4
-     - 228.6
+     - 334.9
+     - 263.7
+     - 224.6
    * - ``core_clk`` earliest sink
-     - 253.7
-     - 200.0
-     - 166.0
-   * - ``core_clk`` skew (limit 80)
-     - 80.3
-     - 66.4
-     - 62.5
-   * - ``core_clk`` mean at the 675 port registers
-     - 270.2
-     - 213.0
-     - 180.0
-   * - ``core_clk`` widest port register from that mean
-     - 32.5
-     - 26.9
-     - 24.0
-   * - ``axil_clk`` insertion, latest sink (limit 420)
-     - 277.6
+     - 268.7
      - 208.1
-     - 169.5
+     - 173.3
+   * - ``core_clk`` skew (limit 80)
+     - 66.3
+     - 55.5
+     - 51.3
+   * - ``core_clk`` mean at the 675 port registers
+     - 277.1
+     - 218.8
+     - 185.1
+   * - ``core_clk`` widest port register from that mean
+     - 24.8
+     - 20.9
+     - 19.2
+   * - ``axil_clk`` insertion, latest sink (limit 420)
+     - 280.3
+     - 210.1
+     - 171.0
    * - ``axil_clk`` earliest sink
-     - 261.4
-     - 196.3
-     - 159.2
+     - 262.9
+     - 197.2
+     - 159.8
    * - ``axil_clk`` mean at the 105 port registers
-     - 248.9
-     - 187.0
-     - 152.2
+     - 251.5
+     - 188.9
+     - 153.7
    * - Liberty model clock-tree path, minimum and maximum
-     - 215.8, 301.0
-     - 171.2, 242.4
-     - 144.1, 209.9
+     - 227.9, 301.8
+     - 178.7, 239.9
+     - 150.6, 206.2
    * - ``clk`` pin capacitance in the Liberty model (fF)
      - 2.70
      - 2.88
@@ -231,13 +232,14 @@ Resets
 ------
 
 ``rst_n`` (core) and ``axil_rst_n`` (AXI4-Lite) are active low and synchronous to ``clk``. Both are
-registered on entry and pipelined like data. An assertion must last at least 8 ``clk`` cycles. After
-power-up both must be asserted together once to set the phase of ``axil_clk``, and from then on they may
-be asserted and released in either order. No port accepts a transfer while the logic behind it is in
-reset. The interface document (Resets) gives every case in full, and the testbench checks each first
-transfer in every run.
+registered on entry and pipelined like data. ``rst_n`` also goes straight to the ``hdr_ready`` and
+``flow_valid`` registers, so that both fall in the cycle after the edge that samples it low. An
+assertion must last at least 8 ``clk`` cycles. After power-up both must be asserted together once to set
+the phase of ``axil_clk``, and from then on they may be asserted and released in either order. No port
+accepts a transfer while the logic behind it is in reset. The interface document (Resets) gives every
+case in full, and the testbench checks each first transfer in every run.
 
-.. list-table:: Resets and the first transfer after each, as specified and checked by the bench in run 7
+.. list-table:: Resets and the first transfer after each, as specified and checked by the bench in run 10
    :header-rows: 1
    :widths: 14 46 40
 
@@ -270,7 +272,7 @@ the minimum of 0, after 8 ps of uncertainty. An input may change that much befor
 and an output holds its value that much longer than the minimum requires. Every worst hold margin falls
 at FF.
 
-.. list-table:: Functional port budgets, sign-off run on run 7, commit a8d2383
+.. list-table:: Functional port budgets, run 10, commit 914c985, final database with extracted parasitics
    :header-rows: 1
    :widths: 34 6 12 16 16 16
 
@@ -284,74 +286,75 @@ at FF.
      - in
      - ``core_clk``
      - 530
-     - 28.0
-     - 26.3
+     - 57.2
+     - 17.8
    * - ``hdr_ready``
      - out
      - ``core_clk``
      - 530
-     - 208.8
-     - 163.1
+     - 195.1
+     - 170.8
    * - ``flow_valid``, ``flow_data``
      - out
      - ``core_clk``
      - 640
-     - 240.6
-     - 51.6
+     - 242.0
+     - 47.7
    * - ``flow_ready``
      - in
      - ``core_clk``
      - 640
-     - 43.3
-     - 35.3
+     - 62.0
+     - 26.5
    * - AXI4-Lite channel inputs (73)
      - in
      - ``axil_clk``
      - 940
-     - 819.1
-     - 12.2
+     - 852.7
+     - 16.8
    * - AXI4-Lite channel outputs (41)
      - out
      - ``axil_clk``
      - 940
-     - 1,044.1
-     - 88.5
+     - 1,013.6
+     - 84.9
    * - ``rst_n``
      - in
      - ``core_clk``
      - 530
-     - 388.0
-     - 33.8
+     - 272.0
+     - 31.1
    * - ``axil_rst_n``
      - in
      - ``core_clk``
      - 940
-     - 5.7
-     - 19.7
+     - 15.4
+     - 27.1
    * - ``axil_phase``
      - out
      - ``core_clk``
      - 940
      - 33.7
-     - 69.8
+     - 68.6
    * - ``scan_en``, ``scan_mode``, ``scan_in``
      - in
      - ``core_clk``
      - 530
-     - 246.1
-     - 26.6
+     - 261.8
+     - 11.0
    * - ``scan_out``
      - out
      - ``core_clk``
      - 640
-     - 56.3
-     - 78.6
+     - 61.5
+     - 68.7
 
 Note that ``axil_rst_n`` is sampled on ``clk`` but carries the AXI4-Lite budget of 940 ps. That leaves
 236 ps inside the block before uncertainty, and its path to the reset pipeline is the block's worst setup
-path. The top should drive it from a register near our south-edge pins. The smallest hold margins are on
-the AXI4-Lite inputs (``axil_wstrb[3]``) and on ``axil_rst_n``. In shift mode every port has 4,000 ps
-outside, 40% of the 10 ns period. Setup slack there is at least 5,382 ps at SS, and hold is as in the
+path. The top should drive it from a register near our south-edge pins. The worst setup path of ``rst_n``
+is the direct one to the ``hdr_ready`` register. The smallest hold margins are on the scan inputs
+(``scan_in[1]``) and the AXI4-Lite inputs (``axil_wstrb[3]``). In shift mode every port has 4,000 ps
+outside, 40% of the 10 ns period. Setup slack there is at least 5,411 ps at SS, and hold is as in the
 functional mode.
 
 Scan
@@ -362,7 +365,7 @@ Every flop is a scan flop (SDFH, QN only), stitched into 16 chains from ``scan_i
 AXI4-Lite registers form chain 15, and the core flops the other 15, so no shift path crosses between
 the two clock trees. Both clocks come from ``clk``, so the chains need no lockup latch.
 
-.. list-table:: Scan chains, run 7, commit a8d2383
+.. list-table:: Scan chains, run 10, commit 914c985
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -388,7 +391,7 @@ holds the divider's gate open, so ``axil_clk`` follows ``clk`` and chain 15 shif
 must be 0 in functional operation, where the func SDC holds them by case analysis. Shift runs on ``clk``
 at 100 MHz, so a full load of 597 cycles takes 5.97 us. Our SDC covers functional operation and shift
 only. Capture with ``scan_mode`` high is not constrained. ``scripts/scan_shift.sh`` shifts random data
-through all 16 chains of the final netlist and passed 16 of 16 in run 7.
+through all 16 chains of the final netlist and passed 16 of 16 in run 10.
 
 Liberty models
 --------------
@@ -403,18 +406,19 @@ models leave out:
   to the budgets above against ``axil_phase``.
 - ``scan_en`` and ``scan_mode`` have no arcs, because the model is written in functional mode with both
   held. Shift is not modelled.
-- Each output has one clock-to-output for both max and min, so the minimum is overstated by 23.5 to
-  25.8 ps at SS, 15.7 to 18.4 ps at TT and 12.2 to 15.2 ps at FF. The top's hold on paths from our
+- Each output has one clock-to-output for both max and min, so the minimum is overstated by 21.3 to
+  24.4 ps at SS, 15.0 to 18.1 ps at TT and 12.1 to 14.3 ps at FF. The top's hold on paths from our
   outputs reads optimistic by that much.
 - The models carry no derate, neither the 5% on cells and nets nor the 10% on SRAM cells.
 - The models contain no internal paths, and the SRAMs behind them have typical views only.
 - ``VDD`` and ``VSS`` appear as plain input pins.
-- The ``BUFx2_ASAP7_75t_R`` driving cell stays on the data inputs (2.9 to 4.4 ps per port at SS). The
-  clock port was written without it on purpose, because the top adds its own driver there.
+- The ``BUFx2_ASAP7_75t_R`` driving cell stays on the data inputs (2.2 to 3.7 ps per port at SS, 8.2 ps
+  on ``axil_rst_n`` and 45.1 ps on ``rst_n``, whose first load is a BUFx12). The clock port was written
+  without it on purpose, because the top adds its own driver there.
 - With an ideal clock, OpenSTA subtracts the model's clock-tree path from every arc. The model gives the
   block's numbers only when the top propagates its clock.
 
-.. list-table:: Model minus block in ps, run 7, commit a8d2383, views of 67a8df7
+.. list-table:: Model minus block in ps, run 10, commit 914c985
    :header-rows: 1
    :widths: 8 16 16 16 16 28
 
@@ -425,41 +429,42 @@ models leave out:
      - Clock to output, min
      - Without derates (setup, hold, max)
    * - SS
-     - -5.8 to -23.5
-     - -33.4 to -38.8
-     - -39.5 to -52.8
-     - +28.7 to +42.0
-     - +14.0, -17.1, -17.6
+     - -4.1 to -16.0
+     - -34.2 to -39.3
+     - -39.8 to -52.8
+     - +26.6 to +41.5
+     - +14.0, -17.1, -17.6 to -17.8
    * - TT
-     - -6.4 to -13.1
-     - -23.9 to -27.9
-     - -28.3 to -38.1
-     - +20.9 to +31.4
-     - +9.3, -11.2, -11.7
+     - -4.8 to -13.9
+     - -24.6 to -28.2
+     - -28.5 to -38.0
+     - +20.3 to +31.8
+     - +9.3, -11.2, -11.7 to -11.8
    * - FF
-     - -6.7 to -11.9
-     - -18.4 to -21.5
-     - -21.9 to -29.5
-     - +17.5 to +25.8
-     - +6.6, -7.7, -8.2
+     - -5.4 to -12.4
+     - -19.0 to -21.8
+     - -22.1 to -29.3
+     - +17.5 to +25.7
+     - +6.6, -7.7, -8.2 to -8.3
 
 The first four columns compare with the block under the SDC's derates. Without the derates, the
-differences shrink to constant offsets, which come from the clock driver that the model leaves out.
-Timed with the func SDC without that driver and without derates, the model matched the block within
-0.5 ps on every arc at all three corners.
+differences shrink to offsets that are constant within 0.2 ps, which come from the clock driver that the
+model leaves out. Timed with the func SDC without that driver and without derates, the model matched the
+block within 0.7 ps on every arc at all three corners. Setup and hold matched exactly, and the model's
+maximum clock-to-output was 0.45 to 0.63 ps early.
 
 Checks on the views
 -------------------
 
-These ran on the views of commit 67a8df7, written from the run 7 database:
+These ran on the views that run 10 wrote from its final database:
 
 - ``scripts/check_lef_pins.tcl`` read the abstract with the kit's technology LEF and passed all 22 items:
   668 pins against 668 ports, pin edges and layers, bus order, obstructions covering the outline on M1
   to M7, and ``VDD`` and ``VSS`` on M8 and M9. ``make check-views-selftest`` shows the check failing on a
   pin moved to another edge and on a missing file.
 - ``scripts/read_views.tcl`` timed the netlist with each corner's SPEF in each mode (table below).
-  Every session loaded 160,192 cells, with 111,066 physical only, none unresolved and no loaded driver
-  without parasitics, and each corner's model loaded. The functional figures are within 1 ps of the
+  Every session loaded 160,905 cells, with 111,378 physical only, none unresolved and no loaded driver
+  without parasitics, and each corner's model loaded. The functional figures are within 0.1 ps of the
   sign-off run, which extracts its own parasitics.
 - The negative hold in shift is false. OpenSTA passes no clock edge through the divider's gate with its
   test enable held at 1, so ``axil_clk`` starts at the gate without the latency above it. Sign-off times
@@ -470,7 +475,7 @@ These ran on the views of commit 67a8df7, written from the run 7 database:
   ran on 80 of the die's 396 windows, and its LVS traced metal to the cell pins without device
   extraction, since ASAP7 has no LVS deck. The SRAMs were black boxes in both.
 
-.. list-table:: Views read back in OpenSTA, worst slack in ps, run 7, commit a8d2383, views of 67a8df7
+.. list-table:: Views read back in OpenSTA, worst slack in ps, run 10, commit 914c985
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -480,20 +485,20 @@ These ran on the views of commit 67a8df7, written from the run 7 database:
      - Setup, shift
      - Hold, shift
    * - SS
-     - +6.7
-     - +21.8
-     - +5,410.9
-     - -34.6
+     - +15.3
+     - +24.4
+     - +5,419.9
+     - -22.9
    * - TT
-     - +55.0
-     - +18.1
-     - +5,574.0
-     - -48.4
+     - +55.5
+     - +14.9
+     - +5,563.0
+     - -38.6
    * - FF
-     - +81.2
-     - +9.7
-     - +5,658.0
-     - -59.1
+     - +78.6
+     - +9.3
+     - +5,640.4
+     - -50.4
 
 These were not run: a check that the pins sit on routing tracks, the abstract in a top-level route, the
 top's grid connection through V9, the models in a top-level timing run, and shift through chains
