@@ -206,8 +206,9 @@ from the median register arrival is tried at every size of its kind (ICGx2 to IC
 BUFx24), and keeps the size that gives the least spread over the whole tree, counting the drivers
 that share its input net, whose arrivals move with its input load. A leaf with more than 55 ps of
 clock-pin slew at SS is sized for the least slew that does not widen the spread. Only sizes change;
-the round's legalisation and full reroute follow. On the trial's database this read 65.5 ps of
-spread and 335.2 ps of insertion at SS after 11 drivers were resized.
+the round's legalisation and full reroute follow. In run 10 the trim resized 11 drivers and read
+65.5 ps of spread and 335.2 ps of insertion at SS, and the final database, rerouted and extracted
+again, read 66.3 ps and 334.9 ps (``runs/08-release.rst``).
 
 The limits are 350 ps of insertion (420 ps through the divider) and 80 ps of skew for each clock at
 every corner, measured by ``scripts/check_clock_tree.tcl``. The figures of each run are in
