@@ -215,6 +215,17 @@ Notes and what went unchecked
 - The views read back in shift mode with hold between -22.9 and -50.4 ps, as in runs 7 and 9. OpenSTA
   passes no clock edge through the divider's gate with its test enable held at 1; sign-off times that
   gate and passes shift (``doc/integration.rst``).
-- Not run: a top-level use of the abstract and the models, and a second build from an empty
-  ``build/`` to show that the figures repeat (placement and the tree repeated run 9's and the trial's
-  exactly).
+- Not run: a top-level use of the abstract and the models.
+
+Repeat build
+------------
+
+Run 11 repeated run 10 in a second checkout of commit 914c985 with an empty ``build/`` of its own,
+with the same ``make signoff ROUTE_THREADS=10`` (04:44 to 06:46, 2 hours 1 minute). Every database
+came out byte for byte as run 10's: ``3_place.odb``, ``4_cts.odb``, ``5_route.odb``, ``6_final.odb``
+and ``6_final.v``. The SPEF differs only in its date line, and the GDS in 942 bytes, which by their
+positions are the time fields of the library and cell header dates. Its stage stamps equal run 10's,
+since they hold paths relative to the checkout. Its sign-off run ended in SIGNOFF PASS with the same
+figures line as run 10's, and 29 checks passed, because the lock check does not apply outside the
+project's own checkout. The clock tree check read the same figures at every corner, and scan shift
+(16 of 16) and the four-state reset check (3 of 3) passed.
