@@ -1,21 +1,5 @@
-# CLOCK LEAF TRIM ON EXTRACTED WIRES
-# Sourced by eco.tcl with extracted parasitics loaded. The tree stage balances the leaves with
-# the clock wires estimated on one layer everywhere. After routing, the tree buffers at the edge
-# of the die came out about 22 ps earlier than estimated and those at the centre 1 to 5 ps
-# (route-only trial of the tree at 9f32ae0), so the central leaves ended the spread: a gate
-# copy on an ICGx2 with three registers over 44 um was the latest sink at SS, 12 ps behind the
-# next, with 75 ps of clock slew. Here each leaf driver at either end of the spread is tried at
-# every size of its kind with the extracted wires, and keeps the size that pulls its end in
-# without becoming the other end or worsening the slew at its pins. Only sizes change; the
-# round's placement and routing steps then make them legal.
-#
-# Needs: a loaded design with core_clk defined and parasitics read, the procedure summary.
-# Sets ::trim_changes (drivers resized) and ::trim_before and ::trim_after (spread in ps).
-
-# Aim for the spread at SS, under the 80 ps limit with room for the round's new routes.
-set trim_aim [expr { [info exists ::env(FSE_TRIM_AIM)] ? $::env(FSE_TRIM_AIM) : 66.0 }]
-# Clock-pin slew at SS over which a driver is sized up (the limit is 60 ps at TT).
-set trim_slew 55.0
+set trim_aim [expr { [info exists ::env(FSE_TRIM_AIM)] ? $::env(FSE_TRIM_AIM) : 66.0 }]  ;# spread at SS, under the 80 ps limit
+set trim_slew 55.0  ;# clock-pin slew at SS over which a driver is sized up
 
 set trim_sizes(ICG) {ICGx2 ICGx3 ICGx4 ICGx5 ICGx5p33DC ICGx6p67DC ICGx8DC}
 set trim_sizes(BUF) {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
@@ -193,6 +177,8 @@ proc trim_score { end pins others_first others_last first last } {
   }
 }
 
+# The tree stage estimates every clock wire on M5. Routed, the leaves at the die's edge come out
+# earlier than those at the centre, so the ends of the spread are resized here on extracted wires.
 proc clock_trim { report } {
   set by_driver [trim_sinks]
   set handle [open $report w]
