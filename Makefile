@@ -20,7 +20,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/1_synth.v
 SYNTH_DB := $(SYNTH_DIR)/1_synth.odb
 
 .PHONY: platform synth synth-report synth-timing check-slvt check-slvt-selftest floorplan pdn place picture-final \
-  check-floorplan check-place check-place-selftest check-floorplan-selftest picture worst-paths signoff-early signoff-function signoff ci scan-shift scan-shift-selftest xcheck
+  check-floorplan check-place check-place-selftest check-spares check-spares-final check-spares-selftest check-floorplan-selftest picture worst-paths signoff-early signoff-function signoff ci scan-shift scan-shift-selftest xcheck
 
 define newline
 
@@ -102,6 +102,30 @@ check-place-selftest: place
 	  if [ $$status -ne 1 ]; then echo "check-place-selftest: cut supply pin gave status $$status, expected 1"; exit 1; fi
 	@echo "check-place-selftest: PASS"
 
+# SPARE CELLS
+# Spare coverage, ties, open outputs and locks, on the placed database or on SPARES_DB.
+SPARES_DB ?= $(DESIGN_BUILD)/3_place.odb
+
+check-spares: place
+	$(FRONT_ENV) FSE_CHECK_DB=$(SPARES_DB) $(OPENROAD) scripts/check_spares.tcl
+
+check-spares-final: eco
+	$(FRONT_ENV) FSE_CHECK_DB=$(DESIGN_BUILD)/6_final.odb $(OPENROAD) scripts/check_spares.tcl
+
+# The spare check must fail on a copy with the clusters around the core centre removed, on one with
+# a spare flop spliced into chain 0, and on a missing database (status 2).
+check-spares-selftest: place
+	$(FRONT_ENV) FSE_CASE_INPUT=$(DESIGN_BUILD)/3_place.odb FSE_CASE_OUTPUT=$(DESIGN_BUILD)/case_spares_hole.odb \
+	  $(OPENROAD) tests/cases/spares_hole.tcl
+	$(FRONT_ENV) FSE_CASE_INPUT=$(DESIGN_BUILD)/3_place.odb FSE_CASE_OUTPUT=$(DESIGN_BUILD)/case_spares_on_chain.odb \
+	  $(OPENROAD) tests/cases/spares_on_chain.tcl
+	$(foreach case,hole on_chain,status=0; $(FRONT_ENV) FSE_CHECK_DB=$(DESIGN_BUILD)/case_spares_$(case).odb \
+	  $(OPENROAD) scripts/check_spares.tcl || status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "check-spares-selftest: case $(case) gave status $$status, expected 1"; exit 1; fi$(newline))
+	status=0; $(FRONT_ENV) FSE_CHECK_DB=$(DESIGN_BUILD)/missing.odb $(OPENROAD) scripts/check_spares.tcl || status=$$?; \
+	  if [ $$status -ne 2 ]; then echo "check-spares-selftest: missing database gave status $$status, expected 2"; exit 1; fi
+	@echo "check-spares-selftest: PASS"
+
 # The floorplan check must fail on a copy of the placed database with hdr_* on the north edge.
 check-floorplan-selftest: place
 	$(FRONT_ENV) FSE_CASE_INPUT=$(DESIGN_BUILD)/3_place.odb FSE_CASE_OUTPUT=$(DESIGN_BUILD)/case_north_hdr.odb \
@@ -158,6 +182,7 @@ signoff: gds views
 	status=0; \
 	  $(MAKE) --no-print-directory check-clock-tree-cts || status=1; \
 	  $(MAKE) --no-print-directory check-clock-tree-route || status=1; \
+	  $(MAKE) --no-print-directory check-spares-final || status=1; \
 	  $(MAKE) --no-print-directory scan-shift || status=1; \
 	  $(MAKE) --no-print-directory xcheck || status=1; \
 	  signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT)/full || status=1; \

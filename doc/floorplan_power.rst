@@ -213,3 +213,183 @@ again, read 66.3 ps and 334.9 ps (``runs/08-release.rst``).
 The limits are 350 ps of insertion (420 ps through the divider) and 80 ps of skew for each clock at
 every corner, measured by ``scripts/check_clock_tree.tcl``. The figures of each run are in
 ``runs/``.
+
+Spare cells
+-----------
+
+A logic fix found once the base layers are made can only go in as a metal-only ECO, and that
+needs unused gates and flops near the logic it changes. Every other cell of the block serves the
+function directly. The spares serve the product in another way, because they let such a fix ship
+on new metal masks instead of a full rebuild. We plan for a patch of about 20 gates and 4 flops,
+all of which must be found within 30 um (Manhattan) of any point of the standard-cell area, so
+that the rewired nets stay as short as ordinary nets of the block.
+
+Each cluster holds one whole patch, so a point needs only one cluster within reach:
+
+.. list-table:: Cluster contents
+   :header-rows: 1
+
+   * - kind (name)
+     - cell
+     - per cluster
+   * - inverter (``inv``)
+     - INVx1, RVT
+     - 4
+   * - NAND2 (``nand2``)
+     - NAND2x1, RVT
+     - 3
+   * - NOR2 (``nor2``)
+     - NOR2x1, RVT
+     - 3
+   * - AOI21 (``aoi21``)
+     - AOI21x1, RVT
+     - 2
+   * - OAI21 (``oai21``)
+     - OAI21x1, RVT
+     - 2
+   * - multiplexer (``ao22``)
+     - AO22x1, RVT
+     - 2
+   * - XOR2 (``xor2``)
+     - XOR2x1, RVT
+     - 2
+   * - buffer (``buf``)
+     - BUFx2, RVT
+     - 2
+   * - scan flop (``flop``)
+     - SDFHx1, LVT
+     - 4
+   * - tie (``tie``)
+     - TIELOx1, RVT
+     - 1
+
+The mix follows the synthesised netlist, where inverters, NAND2 and the AOI and OAI cells are the
+most common gates. ASAP7 has no MUX2 cell, so a multiplexer is an AO22 with one of the cluster's
+inverters on its select, which is why a cluster holds four inverters. The gates are RVT for
+leakage. The flops are the LVT SDFH that every register of the block uses, so a spare flop that
+takes over a register keeps that register's clock-to-output and setup, and it loads the clock
+tree like every other sink.
+
+Spacing
+~~~~~~~
+
+A cluster's 25 cells are laid out in three rows about 4 um wide, and detailed placement moves
+them a little further. We therefore plan the cluster centres to reach every point within 25 um
+and check the cells themselves against 30 um. A square tile reaches its corners from its centre
+at a Manhattan distance equal to its side, so the pitch is about 25 um where the logic has the
+mean density. Fixes land where the logic is, so the reach shrinks with the square root of the
+mean cell density over the local one, down to 17 um.
+
+``flow/spares.tcl`` places the clusters after global placement and after the scan chains are
+stitched, before the tie repair and detailed placement:
+
+- Sample points every 2 um are kept where a row lies and no placement blockage does. The rows are
+  already cut around the macros and their keep-outs.
+- The cell density of global placement is taken in 10 um bins, as cell area over the free area of
+  the bin. The mean over the standard-cell area was 0.31.
+- The whole standard-cell area is one tile at first. A tile gets a cluster at the sample point
+  nearest its Manhattan centre when every point of the tile lies within the tile's reach of it.
+  Otherwise it is halved across its longer side, and each half is tried again.
+- The cells of the cluster are placed in three rows around that point, and detailed placement
+  legalises them with the rest. ``spare_sites.txt`` lists the sites and their reach.
+
+Instances are named ``spare_<cluster>_<kind>_<index>``, and a cluster's tie is
+``spare_<cluster>_tie`` on the net ``spare_<cluster>_low``.
+
+Connections
+~~~~~~~~~~~
+
+- Every input of a spare, including D, SI and SE of the flops, is on the cluster's own TIELO net,
+  and every output is open.
+- The gates and the tie nets are marked dont_touch in the database (``setDoNotTouch``), so the
+  mark survives every later stage without being set again, and no optimizer removes, resizes or
+  rewires them.
+- The flops carry no mark, because the tree stage must move their clock pins onto its leaf
+  nets, and odb refuses any connection change on a marked instance (ODB-0370).
+- At placement a flop's clock pin is on ``clk``, the ungated root of the core clock. As sinks of
+  the tree builder, the 272 spare flops gave the tree a fourth level and 386.9 ps of insertion at
+  SS, over the 350 ps limit (348.5 ps at the tree stage of release 1.0). ``flow/cts.tcl``
+  therefore takes them off ``clk`` before the tree is built and hangs them on its leaves
+  afterwards, so that a spare flop passes as many stages as a register and never sits behind an
+  enable gate.
+- A cluster's flops join the buffered leaf with the register nearest to them. In the AXI4-Lite
+  corner that is a leaf of ``axil_clk``: the divider's gate only halves the clock and never stops
+  it, and a fix there needs a flop of that domain. The divider's own leaf is left out, because its
+  phase register is the latest sink of the tree. Where the nearest core register is more than
+  20 um away (south channels), the cluster gets a leaf buffer of its own
+  (``spare_<cluster>_clkbuf``), fed from the net that feeds that leaf and sized like the SRAM clock
+  buffers. Hung straight on leaves up to 66 um away, the far clusters had been the latest sinks,
+  with 92.0 ps of skew at SS.
+- The spares are added after the chains are stitched, so ``scan_chains.txt`` does not list them and
+  no chain passes through them. ``scripts/scan_shift.sh`` leaves them out of its flop count and fails
+  when a spare flop drives a net from QN.
+
+To use a spare, the ECO script clears the dont_touch mark of the instance and of its tie net, since
+odb refuses to disconnect a pin of a marked instance (ODB-0370) or from a marked net (ODB-0372),
+and then reconnects the pins.
+
+Cost
+~~~~
+
+Figures from the trial placement of the release 1.0 floorplan and grid (commit 914c985) with the
+spares added. Leakage is the state with every input low, from the TT Liberty at 25 C.
+
+.. list-table:: Spare cells in the trial placement
+   :header-rows: 1
+
+   * - item
+     - value
+   * - clusters
+     - 68
+   * - gates, flops, ties
+     - 1,360, 272, 68
+   * - area
+     - 233.0 um2 (3.43 um2 a cluster)
+   * - share of the standard-cell area
+     - 3.4% (6,905 um2 without spares)
+   * - utilization of the core
+     - 53.9% without, 54.5% with spares
+   * - leakage at TT
+     - 0.82 uW (12.0 nW a cluster, 10.1 nW of it in the LVT flops)
+   * - farthest nearest spare
+     - 25.7 um, an inverter
+
+The leakage is negligible next to the 30 mW of logic assumed for the grid, and the 0.7 points of
+utilization leave the outline as it was frozen.
+
+The trial ran the placement and tree stages on the release 1.0 grid database, with estimated
+parasitics. Placement timing did not move. The tree did: its latest sink is the divider's phase
+register, as in release 1.0, and it came 4.8 ps later. The same tree stage on the same placement
+with every spare cell removed gave the same figures, so the change comes from the placement that the
+spare cells disturb, not from the spare flops' clock pins.
+
+.. list-table:: Trial against release 1.0 (core_clk at SS, tree stage, estimated parasitics)
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - with spares
+   * - worst setup slack, TNS after placement
+     - -30.3 ps, -63.4 ps
+     - -30.3 ps, -63.4 ps
+   * - placed instances, without spares
+     - 46,883
+     - 46,883
+   * - insertion (limit 350 ps)
+     - 348.5 ps
+     - 353.3 ps
+   * - earliest sink
+     - 287.5 ps
+     - 280.0 ps
+   * - skew
+     - 61.0 ps
+     - 73.3 ps
+
+``scripts/check_spares.tcl`` samples the standard-cell area every 1 um outside the macros and
+blockages and fails when a point has no spare of some kind within 30 um, fewer than 20 spare gates
+or fewer than 4 spare flops within 30 um. It also fails on a spare output that drives a net, an
+input that is not on a net driven by a TIELO alone, a flop clocked from anything other than the
+``clk`` port through buffers and the divider, a gate without its dont_touch mark or a flop with one. ``make
+check-spares`` runs it on the placed database, ``make check-spares-final`` on the final one, and
+``make check-spares-selftest`` holds it to two bad copies of the placed database, one with the
+clusters around the core centre removed and one with a spare flop spliced into chain 0.

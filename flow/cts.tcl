@@ -21,7 +21,18 @@ set first_vt [string index [lindex $vt_list 0] 0]
 source $flow_dir/summary.tcl
 set summary_file [open $out_dir/cts_summary.txt w]
 
-summary "instances, placed         %8d" [instance_count]
+# Spare cells and their ties are counted apart from the design's instances.
+proc spare_count {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string match spare_* [$inst getName]] } {
+      incr count
+    }
+  }
+  return $count
+}
+summary "instances, placed         %8d" [expr { [instance_count] - [spare_count] }]
+summary "spare cells and ties      %8d" [spare_count]
 
 # SRAM CLOCK PINS OFF THE TREE
 # The tree builder would put the eleven SRAMs on a macro tree of their own, clocked well ahead
@@ -42,6 +53,22 @@ foreach inst [$block getInsts] {
 }
 if { [llength $sram_clock] != 11 } {
   error "found [llength $sram_clock] SRAM clock pins, expected 11"
+}
+
+# SPARE FLOPS OFF THE TREE
+# As sinks of the builder, the spare flops gave the tree a fourth level and 387 ps of insertion at
+# SS (349 ps without them). They are taken off the clock net here and hung on the nearest register
+# leaf once the tree is built, so they cost no stage and never sit behind a gate.
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if { [string match spare_*_flop_* [$inst getName]] } {
+    set iterm [$inst findITerm CLK]
+    if { [$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne "clk" } {
+      error "spare flop [$inst getName] is not on clk"
+    }
+    $iterm disconnect
+    lappend spare_flops $inst
+  }
 }
 
 # CLOCK GATE COPIES BY LOCATION
@@ -658,6 +685,91 @@ foreach entry $sram_clock {
 }
 close $hung
 
+# SPARE FLOPS ON THE REGISTER TREE
+# A cluster's flops join the buffered leaf with the register nearest to them. In the AXI4-Lite
+# corner that is a leaf of axil_clk, which runs free like clk. The divider's own leaf is left out,
+# because its phase register is the latest sink of the tree. Where the nearest core register is
+# more than 20 um away (south channels), the long wire made a spare the latest sink by 20 ps, so
+# such a cluster gets a leaf buffer of its own beside it, fed from the net that feeds that leaf.
+# Its size is chosen with the SRAM buffers below.
+proc register_sinks { root } {
+  set sinks {}
+  foreach net [leaf_nets $root] {
+    if { [leaf_driver $net] eq "" } {
+      continue
+    }
+    set registers {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isInputSignal] && [regexp {^(SDFH|DFF)} [[$inst getMaster] getName]] } {
+        lappend registers [concat $net [$inst getLocation]]
+        if { [string match u_clk_div.* [$inst getName]] } {
+          set registers {}
+          break
+        }
+      }
+    }
+    set sinks [concat $sinks $registers]
+  }
+  return $sinks
+}
+
+proc nearest_sink { sinks x y } {
+  set best {}
+  set best_distance 0
+  foreach sink $sinks {
+    lassign $sink net sink_x sink_y
+    set distance [expr { abs($sink_x - $x) + abs($sink_y - $y) }]
+    if { $best eq "" || $distance < $best_distance } {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return [list $best $best_distance]
+}
+
+set core_sinks [register_sinks $clock_net]
+set axil_sinks [register_sinks [[[lindex $divider_gate 0] findITerm GCLK] getNet]]
+array set cluster_flops {}
+foreach inst $spare_flops {
+  regexp {^spare_(\d+)_} [$inst getName] -> cluster
+  lappend cluster_flops($cluster) $inst
+}
+set spare_buffers {}
+set spare_axil 0
+foreach cluster [lsort -integer [array names cluster_flops]] {
+  set flop_x 0
+  set flop_y 0
+  foreach inst $cluster_flops($cluster) {
+    lassign [$inst getLocation] x y
+    incr flop_x $x
+    incr flop_y $y
+  }
+  set flop_x [expr { $flop_x / [llength $cluster_flops($cluster)] }]
+  set flop_y [expr { $flop_y / [llength $cluster_flops($cluster)] }]
+  lassign [nearest_sink $core_sinks $flop_x $flop_y] best best_distance
+  lassign [nearest_sink $axil_sinks $flop_x $flop_y] axil_best axil_distance
+  if { $axil_best ne "" && $axil_distance < $best_distance } {
+    set best $axil_best
+    incr spare_axil
+  } elseif { $best_distance > 20 * $dbu } {
+    set feed [[[leaf_driver $best] findITerm A] getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_$first_vt] spare_${cluster}_clkbuf]
+    set best [odb::dbNet_create $block spare_${cluster}_clk]
+    $best setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $best
+    $buffer setLocation $flop_x $flop_y
+    $buffer setPlacementStatus PLACED
+    lappend spare_buffers $buffer
+  }
+  foreach inst $cluster_flops($cluster) {
+    [$inst findITerm CLK] connect $best
+  }
+}
+summary "spare flops on register leaves %d, clusters on axil_clk %d, with a leaf buffer of their own %d" \
+  [llength $spare_flops] $spare_axil [llength $spare_buffers]
+
 # SPACING RULES ON THE LEAVES OFF
 # The builder gives the upper half of every tree double spacing. Each gate copy was the root of
 # a tree of its own, so once its buffers were removed its net kept that rule down to 24 register
@@ -770,6 +882,9 @@ for { set index 0 } { $index < [llength $sram_clock] } { incr index } {
 }
 puts $sram_sizes [format "median register arrival %.1f ps" $target]
 close $sram_sizes
+foreach buffer $spare_buffers {
+  best_size $buffer $buffer_sizes $target
+}
 detailed_placement
 estimate_parasitics -placement
 
@@ -823,7 +938,8 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 report_corners "final"
-summary "instances, after tree     %8d" [instance_count]
+summary "instances, after tree     %8d" [expr { [instance_count] - [spare_count] }]
+summary "spare cells, after tree   %8d" [spare_count]
 
 report_checks -corner WC -path_delay max -group_path_count 20 -endpoint_path_count 1 \
   -fields {slew cap fanout} -digits 1 > $out_dir/cts_setup_WC.txt

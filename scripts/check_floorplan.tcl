@@ -346,9 +346,12 @@ proc check_scan_chains { block } {
   global chain_count
   set plain {}
   set scan_flops {}
+  set spare_flops {}
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if { [regexp {^SDFH} $master] } {
+    if { [regexp {^SDFH} $master] && [string match spare_* [$inst getName]] } {
+      lappend spare_flops $inst
+    } elseif { [regexp {^SDFH} $master] } {
       lappend scan_flops $inst
     } elseif { [regexp {^(DFF|SDFL|DHL|DLL|ASYNC)} $master] } {
       lappend plain $inst
@@ -377,8 +380,15 @@ proc check_scan_chains { block } {
       }
     }
   }
-  result [expr { [llength [lsort -unique $enabled]] == [llength $scan_flops] }] "scan enable" \
-    "[llength [lsort -unique $enabled]] of [llength $scan_flops] SE pins reach scan_en"
+  set enabled [lsort -unique $enabled]
+  set spares_enabled 0
+  foreach inst $enabled {
+    if { $inst in $spare_flops } {
+      incr spares_enabled
+    }
+  }
+  result [expr { [llength $enabled] - $spares_enabled == [llength $scan_flops] }] "scan enable" \
+    "[expr { [llength $enabled] - $spares_enabled }] of [llength $scan_flops] SE pins reach scan_en"
 
   set visited {}
   set lengths {}
@@ -425,8 +435,17 @@ proc check_scan_chains { block } {
   }
   set shortest [tcl::mathfunc::min {*}$lengths]
   set longest [tcl::mathfunc::max {*}$lengths]
-  result [expr { $broken == 0 && [llength $visited] == [llength $scan_flops] }] "chains cover every flop" \
-    "[llength $visited] of [llength $scan_flops] flops on $chain_count chains"
+  set spares_on_chains 0
+  foreach inst $visited {
+    if { $inst in $spare_flops } {
+      incr spares_on_chains
+    }
+  }
+  result [expr { $broken == 0 && [llength $visited] - $spares_on_chains == [llength $scan_flops] }] \
+    "chains cover every flop" \
+    "[expr { [llength $visited] - $spares_on_chains }] of [llength $scan_flops] flops on $chain_count chains"
+  result [expr { $spares_on_chains == 0 && $spares_enabled == 0 }] "spare flops off the chains" \
+    "[llength $spare_flops] spare flops, $spares_on_chains on a chain, $spares_enabled on scan_en"
   # Chains are split by clock, so the AXI4-Lite chain can differ from the core chains by a few
   # flops. One percent of the longest chain costs that many shift cycles and no more.
   result [expr { $longest - $shortest <= max(2, $longest / 100) }] "chain balance" "$shortest to $longest flops"

@@ -72,9 +72,18 @@ for chain in $(seq 0 $((CHAINS - 1))); do
   plusargs+=("+length$chain=$length")
   total=$((total + length))
 done
-scan_flops=$(grep -cE '^\s*SDFH[xX0-9]+_ASAP7_75t_[LR]\s' "$netlist")
+
+# SPARE FLOPS
+# Spare flops (spare_*) stay off the chains, so they are not counted, and one whose QN drives a
+# net is on a chain or in the logic.
+spare_flops=$(grep -cE '^\s*SDFH[xX0-9]+_ASAP7_75t_[LR]\s+spare_' "$netlist")
+driven=$(awk '/^[[:space:]]*SDFH[xX0-9]+_ASAP7_75t_[LR][[:space:]]+spare_/ { name = $2; text = "" }
+  name != "" { text = text $0 }
+  name != "" && /\);/ { if (text ~ /\.QN\([^) ]/) print name; name = "" }' "$netlist")
+[ -z "$driven" ] || give_up "spare flops drive a net from QN: $(echo $driven | head -c 200)"
+scan_flops=$(( $(grep -cE '^\s*SDFH[xX0-9]+_ASAP7_75t_[LR]\s' "$netlist") - spare_flops ))
 [ "$scan_flops" -eq "$total" ] \
-  || give_up "$netlist holds $scan_flops scan flops, but the chains in $chain_report add up to $total"
+  || give_up "$netlist holds $scan_flops scan flops besides $spare_flops spares, but the chains in $chain_report add up to $total"
 
 # CELL MODELS
 # The kit models RVT cells only. The LVT copy is the same text under the _L names, without the
