@@ -98,7 +98,8 @@ views-compare:
 	  sta -no_init -no_splash -exit scripts/compare_views.tcl$(newline)$(BACK_ENV) COMPARE_CORNER=$(corner) \
 	  COMPARE_OUT=$(VIEWS_CHECK) VIEWS_DIR=$(VIEWS_DIR) $(BACK_OPENROAD) scripts/compare_views.tcl$(newline))
 
-# The abstract check must fail on a copy with flow_valid moved to the west edge, and on a missing file.
+# The abstract check must fail on copies with flow_valid moved to the west edge, hdr_valid half a
+# track off, and clk cut short, and on a missing file.
 check-views-selftest:
 	@mkdir -p $(VIEWS_CHECK)
 	env FSE_CASE_INPUT=$(VIEWS_DIR)/sopris_fse.lef FSE_CASE_OUTPUT=$(VIEWS_CHECK)/case_moved_pin.lef \
@@ -106,6 +107,20 @@ check-views-selftest:
 	status=0; $(CHECK_LEF_PINS) CHECK_LEF=$(VIEWS_CHECK)/case_moved_pin.lef \
 	  openroad -threads 1 -no_init -no_splash -exit scripts/check_lef_pins.tcl || status=$$?; \
 	  if [ $$status -ne 1 ]; then echo "check-views-selftest: moved pin gave status $$status, expected 1"; exit 1; fi
+	env FSE_CASE_INPUT=$(VIEWS_DIR)/sopris_fse.lef FSE_CASE_OUTPUT=$(VIEWS_CHECK)/case_off_track.lef \
+	  tclsh tests/cases/lef_pin_off_track.tcl
+	status=0; $(CHECK_LEF_PINS) CHECK_LEF=$(VIEWS_CHECK)/case_off_track.lef \
+	  openroad -threads 1 -no_init -no_splash -exit -log $(VIEWS_CHECK)/case_off_track.log \
+	  scripts/check_lef_pins.tcl || status=$$?; \
+	  if [ $$status -ne 1 ] || ! grep -q '^FAIL  pins on tracks' $(VIEWS_CHECK)/case_off_track.log; then \
+	    echo "check-views-selftest: pin off its track gave status $$status, expected 1 on pins on tracks"; exit 1; fi
+	env FSE_CASE_INPUT=$(VIEWS_DIR)/sopris_fse.lef FSE_CASE_OUTPUT=$(VIEWS_CHECK)/case_short_pin.lef \
+	  tclsh tests/cases/lef_short_pin.tcl
+	status=0; $(CHECK_LEF_PINS) CHECK_LEF=$(VIEWS_CHECK)/case_short_pin.lef \
+	  openroad -threads 1 -no_init -no_splash -exit -log $(VIEWS_CHECK)/case_short_pin.log \
+	  scripts/check_lef_pins.tcl || status=$$?; \
+	  if [ $$status -ne 1 ] || ! grep -q '^FAIL  pin length' $(VIEWS_CHECK)/case_short_pin.log; then \
+	    echo "check-views-selftest: short pin gave status $$status, expected 1 on pin length"; exit 1; fi
 	status=0; $(CHECK_LEF_PINS) CHECK_LEF=$(VIEWS_CHECK)/missing.lef \
 	  openroad -threads 1 -no_init -no_splash -exit scripts/check_lef_pins.tcl || status=$$?; \
 	  if [ $$status -ne 2 ]; then echo "check-views-selftest: missing abstract gave status $$status, expected 2"; exit 1; fi

@@ -1,5 +1,6 @@
 # Usage: openroad -no_init -exit scripts/check_lef_pins.tcl
-# Environment: CHECK_LEF (abstract), CHECK_NETLIST (the netlist view), FSE_PLATFORM_DIR.
+# Environment: CHECK_LEF (abstract), CHECK_NETLIST (the netlist view), FSE_PLATFORM_DIR (technology LEF
+# and make_tracks.tcl).
 # Exit status 0 when every item passes, 1 on any miss, 2 when an input can't be read.
 
 set margin 2.16                         ;# die edge to core edge
@@ -113,6 +114,109 @@ proc covers { boxes width height } {
     }
   }
   return {}
+}
+
+# Track patterns of make_tracks.tcl: layer -> list of {axis offset pitch}, axis x for vertical tracks.
+proc read_tracks { path } {
+  set handle [open $path r]
+  set lines [split [read $handle] \n]
+  close $handle
+  set tracks {}
+  foreach line $lines {
+    set line [string trim $line]
+    if { $line eq "" || [string index $line 0] eq "#" } {
+      continue
+    }
+    if { ![regexp {^make_tracks\s+(\S+)\s+-x_offset\s+([\d.]+)\s+-x_pitch\s+([\d.]+)\s+-y_offset\s+([\d.]+)\s+-y_pitch\s+([\d.]+)$} \
+        $line -> layer x_offset x_pitch y_offset y_pitch] } {
+      error "unparsed line in $path: $line"
+    }
+    dict lappend tracks $layer [list x $x_offset $x_pitch] [list y $y_offset $y_pitch]
+  }
+  if { [dict size $tracks] == 0 } {
+    error "no make_tracks line in $path"
+  }
+  return $tracks
+}
+
+# Routing rules of each layer in the technology LEF, comments stripped.
+proc read_layer_rules { path } {
+  set handle [open $path r]
+  set text [read $handle]
+  close $handle
+  regsub -all -line {#.*$} $text {} text
+  set rules {}
+  set name ""
+  foreach line [split $text \n] {
+    if { $name eq "" } {
+      if { [regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name] } {
+        set body ""
+      }
+      continue
+    }
+    if { [regexp {^\s*END\s+(\S+)\s*$} $line -> end] && $end eq $name } {
+      dict set rules $name [layer_fields $body]
+      set name ""
+      continue
+    }
+    append body $line \n
+  }
+  return $rules
+}
+
+proc layer_fields { body } {
+  set fields {}
+  foreach { key pattern } {
+    direction {^\s*DIRECTION\s+(\w+)\s*;}
+    width     {^\s*WIDTH\s+([\d.]+)\s*;}
+    min_width {^\s*MINWIDTH\s+([\d.]+)\s*;}
+    spacing   {^\s*SPACING\s+([\d.]+)\s*;}
+    area      {^\s*AREA\s+([\d.]+)\s*;}
+  } {
+    if { [regexp -line $pattern $body -> value] } {
+      dict set fields $key $value
+    }
+  }
+  if { [regexp -line {^\s*MINSIZE\s+([\d.]+)\s+([\d.]+)\s*;} $body -> first second] } {
+    dict set fields min_size [list $first $second]
+  }
+  if { [regexp {WIDTHTABLE\s+([\d.\s]+);} $body -> widths] } {
+    dict set fields width_table $widths
+  }
+
+  # Spacing by width at the longest parallel run, which is what a neighbouring track sees.
+  if { [regexp {SPACINGTABLE\s+PARALLELRUNLENGTH[\d.\s]+((?:WIDTH[\d.\s]+)+);} $body -> rows] } {
+    set table {}
+    foreach row [regexp -all -inline {WIDTH[\d.\s]+} $rows] {
+      lappend table [list [lindex $row 1] [lindex $row end]]
+    }
+    dict set fields spacing_table $table
+  }
+  return $fields
+}
+
+# Spacing in dbu for a wire of width dbu.
+proc layer_spacing { fields width dbu } {
+  set spacing [expr { [dict exists $fields spacing] ? round([dict get $fields spacing] * $dbu) : 0 }]
+  if { [dict exists $fields spacing_table] } {
+    foreach row [dict get $fields spacing_table] {
+      if { $width >= round([lindex $row 0] * $dbu) } {
+        set spacing [expr { max($spacing, round([lindex $row 1] * $dbu)) }]
+      }
+    }
+  }
+  return $spacing
+}
+
+proc gcd { a b } {
+  while { $b != 0 } {
+    lassign [list $b [expr { $a % $b }]] a b
+  }
+  return $a
+}
+
+proc um { value } {
+  return [format %.3f [expr { $value / double([[ord::get_db_tech] getDbUnitsPerMicron]) }]]
 }
 
 proc check_abstract { master ports } {
@@ -234,6 +338,237 @@ proc check_abstract { master ports } {
   result [expr { [llength $unordered] == 0 }] "bus bit order" \
     "[dict size $bits] buses, [llength $unordered] bits out of order[first $unordered]"
 
+  # LAYER RULES AND TRACKS OF THE PIN LAYERS
+  # A pin must sit on a track of its layer's preferred direction, so the top's router can reach it
+  # along that track. Tracks are counted from the block's origin.
+  set pin_layers {}
+  foreach { pattern edge layer } $::pin_groups {
+    lappend pin_layers $layer
+  }
+  dict for { name mterm } $signal_pins {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend pin_layers [[$box getTechLayer] getName]
+      }
+    }
+  }
+  set pin_layers [lsort -unique $pin_layers]
+  set tech [ord::get_db_tech]
+  array set layer_rule {}
+  set origin_step [dict create x 0 y 0]
+  set mirror_ok [dict create x 1 y 1]
+  foreach layer $pin_layers {
+    if { ![dict exists $::layer_rules $layer] } {
+      result 0 "tracks $layer" "no layer $layer in the technology LEF"
+      continue
+    }
+    set fields [dict get $::layer_rules $layer]
+    set missing_fields {}
+    foreach key {direction width area} {
+      if { ![dict exists $fields $key] } {
+        lappend missing_fields $key
+      }
+    }
+    if { ![dict exists $fields spacing] && ![dict exists $fields spacing_table] } {
+      lappend missing_fields spacing
+    }
+    if { [llength $missing_fields] > 0 } {
+      result 0 "tracks $layer" "no [join $missing_fields {, }] in the technology LEF"
+      continue
+    }
+
+    # The parsed rules must agree with the database's reading of the same file.
+    set db_layer [$tech findLayer $layer]
+    set direction [dict get $fields direction]
+    set wire_width [expr { round([dict get $fields width] * $dbu) }]
+    set area [expr { [dict get $fields area] * $dbu * $dbu }]
+    if { $db_layer eq "NULL" || [$db_layer getDirection] ne $direction || [$db_layer getWidth] != $wire_width
+         || abs([$db_layer getArea] - [dict get $fields area]) > 1e-9 } {
+      result 0 "tracks $layer" "rules read from the technology LEF differ from the database"
+      continue
+    }
+
+    set axis [expr { $direction eq "HORIZONTAL" ? "y" : "x" }]
+    set patterns {}
+    if { [dict exists $::tracks $layer] } {
+      foreach pattern [dict get $::tracks $layer] {
+        lassign $pattern pattern_axis offset pitch
+        if { $pattern_axis eq $axis } {
+          lappend patterns [list [expr { round($offset * $dbu) }] [expr { round($pitch * $dbu) }]]
+        }
+      }
+    }
+    if { [llength $patterns] == 0 } {
+      result 0 "tracks $layer" "make_tracks.tcl gives no $axis tracks for $layer"
+      continue
+    }
+
+    set min_width $wire_width
+    if { [dict exists $fields min_width] } {
+      set min_width [expr { max($min_width, round([dict get $fields min_width] * $dbu)) }]
+    }
+    set min_length [expr { max($wire_width, int(ceil($area / $min_width - 1e-6))) }]
+    set length_source "area over width"
+    if { [dict exists $fields min_size] } {
+      lassign [lsort -real [dict get $fields min_size]] short long
+      set min_width [expr { max($min_width, round($short * $dbu)) }]
+      if { round($long * $dbu) > $min_length } {
+        set min_length [expr { round($long * $dbu) }]
+        set length_source "MINSIZE"
+      }
+    }
+    set widths [list $wire_width]
+    if { [dict exists $fields width_table] } {
+      foreach value [dict get $fields width_table] {
+        lappend widths [expr { round($value * $dbu) }]
+      }
+    }
+    set widths [lsort -integer -unique $widths]
+    set spacing [layer_spacing $fields $wire_width $dbu]
+
+    # A track pattern must carry a minimum-width wire at minimum spacing to its neighbour.
+    set crowded {}
+    foreach pattern $patterns {
+      lassign $pattern offset pitch
+      if { $pitch < $wire_width + $spacing } {
+        lappend crowded "[um $pitch] um"
+      }
+      set step [dict get $origin_step $axis]
+      dict set origin_step $axis [expr { $step == 0 ? $pitch : $step * $pitch / [gcd $step $pitch] }]
+      set extent [expr { $axis eq "x" ? $width : $height }]
+      if { ($extent - 2 * $offset) % $pitch != 0 } {
+        dict set mirror_ok $axis 0
+      }
+    }
+    set layer_rule($layer) [list $axis $patterns $wire_width $widths $min_width $min_length $area]
+    set track_text {}
+    foreach pattern $patterns {
+      lappend track_text "$axis [um [lindex $pattern 0]] + k * [um [lindex $pattern 1]]"
+    }
+    result [expr { [llength $crowded] == 0 }] "tracks $layer" [format \
+      "%s, tracks %s, width %s, spacing %s, min area %s um2, min length %s (%s)%s" \
+      [string tolower $direction] [join $track_text {, }] [um $wire_width] [um $spacing] \
+      [dict get $fields area] [um $min_length] $length_source \
+      [expr { [llength $crowded] > 0 ? ", pitch [join $crowded {, }] under width plus spacing" : "" }]]
+  }
+
+  # With the same make_tracks.tcl counted from the top's origin, the top's tracks meet the pins when
+  # the block's origin sits on a common multiple of the pin layers' pitches. A mirror keeps them
+  # aligned only when the die extent minus twice the track offset is a whole number of pitches.
+  set orientations R0
+  if { [dict get $mirror_ok x] } {
+    lappend orientations MY
+  }
+  if { [dict get $mirror_ok y] } {
+    lappend orientations MX
+  }
+  if { [dict get $mirror_ok x] && [dict get $mirror_ok y] } {
+    lappend orientations R180
+  }
+  set step_text {}
+  foreach axis {x y} {
+    set step [dict get $origin_step $axis]
+    lappend step_text [expr { $step == 0 ? "any $axis" : "$axis a multiple of [um $step] um" }]
+  }
+  result [expr { [array size layer_rule] == [llength $pin_layers] }] "origin grid" \
+    "the top places the origin at [join $step_text { and }], orientation [join $orientations {, }]"
+
+  # PINS ON ROUTING TRACKS
+  set failures [dict create track {} width {} length {} area {} entry {}]
+  set shown [dict create track 0 width 0 length 0 area 0 entry 0]
+  dict for { name mterm } $signal_pins {
+    set miss [dict create track 0 width 0 length 0 area 0 entry 1]
+    set notes {}
+    set shapes 0
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        incr shapes
+        set layer [[$box getTechLayer] getName]
+        if { ![info exists layer_rule($layer)] } {
+          foreach item {track width length area} {
+            dict set miss $item 1
+          }
+          continue
+        }
+        lassign $layer_rule($layer) axis patterns wire_width widths min_width min_length area
+        if { $axis eq "y" } {
+          set twice_centre [expr { [$box yMin] + [$box yMax] }]
+          set across [expr { [$box yMax] - [$box yMin] }]
+          set along [expr { [$box xMax] - [$box xMin] }]
+          set enters [expr { [$box xMin] == 0 || [$box xMax] == $width }]
+        } else {
+          set twice_centre [expr { [$box xMin] + [$box xMax] }]
+          set across [expr { [$box xMax] - [$box xMin] }]
+          set along [expr { [$box yMax] - [$box yMin] }]
+          set enters [expr { [$box yMin] == 0 || [$box yMax] == $height }]
+        }
+        set on_track 0
+        set carried 0
+        foreach pattern $patterns {
+          lassign $pattern offset pitch
+          if { $twice_centre >= 2 * $offset && ($twice_centre - 2 * $offset) % (2 * $pitch) == 0 } {
+            set on_track 1
+          }
+          if { $across == $wire_width || ($across > $wire_width && $across in $widths
+               && $pitch - ($across + $wire_width) / 2.0 >= [layer_spacing [dict get $::layer_rules $layer] $across $dbu]) } {
+            set carried 1
+          }
+        }
+        if { !$on_track } {
+          dict set miss track 1
+          lappend notes track [format "%s on %s, centre %s %s, off the %s tracks" $name $layer $axis \
+            [um [expr { $twice_centre / 2.0 }]] $layer]
+        }
+        if { !$carried || $across < $min_width } {
+          dict set miss width 1
+          lappend notes width "$name on $layer, width [um $across] um"
+        }
+        if { $along < $min_length } {
+          dict set miss length 1
+          lappend notes length "$name on $layer, length [um $along] um, under [um $min_length]"
+        }
+        if { $across * double($along) < $area - 1e-6 } {
+          dict set miss area 1
+          lappend notes area [format "%s on %s, area %.5f um2" $name $layer \
+            [expr { $across * double($along) / ($dbu * $dbu) }]]
+        }
+        if { $enters && $along >= $across } {
+          dict set miss entry 0
+        }
+      }
+    }
+    if { $shapes == 0 } {
+      foreach item {track width length area} {
+        dict set miss $item 1
+      }
+      lappend notes entry "$name has no shape"
+    } elseif { [dict get $miss entry] } {
+      lappend notes entry "$name meets no die edge along its layer's direction"
+    }
+    dict for { item missed } $miss {
+      if { $missed } {
+        dict lappend failures $item $name
+      }
+    }
+    foreach { item note } $notes {
+      if { [dict get $shown $item] < 3 } {
+        dict incr shown $item
+        puts "      $note"
+      }
+    }
+  }
+  set count [dict size $signal_pins]
+  foreach { item label text } {
+    track  "pins on tracks"  "off a track of their layer"
+    width  "pin width"       "wider or narrower than their tracks carry"
+    length "pin length"      "under the layer's minimum length"
+    area   "pin area"        "under the layer's minimum area"
+    entry  "pin entry"       "not entering from a die edge along their layer's direction"
+  } {
+    set names [dict get $failures $item]
+    result [expr { $count > 0 && [llength $names] == 0 }] $label "[llength $names] of $count $text[first $names]"
+  }
+
   # ROUTING OBSTRUCTIONS
   array set layer_boxes {}
   foreach box [$master getObstructions] {
@@ -281,7 +616,8 @@ if { [catch {
   if { [llength $tech_lef] != 1 } {
     error "expected one technology LEF in $::env(FSE_PLATFORM_DIR)/lef, found [llength $tech_lef]"
   }
-  foreach path [list $::env(CHECK_LEF) $::env(CHECK_NETLIST)] {
+  set track_script $::env(FSE_PLATFORM_DIR)/openRoad/make_tracks.tcl
+  foreach path [list $::env(CHECK_LEF) $::env(CHECK_NETLIST) $track_script] {
     if { ![file readable $path] } {
       error "can't read $path"
     }
@@ -293,6 +629,8 @@ if { [catch {
     error "no macro sopris_fse in $::env(CHECK_LEF)"
   }
   set ports [netlist_ports $::env(CHECK_NETLIST)]
+  set tracks [read_tracks $track_script]
+  set layer_rules [read_layer_rules [lindex $tech_lef 0]]
 } message] } {
   puts "FAIL  check could not run: $message"
   exit 2

@@ -76,7 +76,7 @@ step xcheck bash scripts/xcheck.sh
 # The place step builds the design once. Each check then runs with -o place, so that it neither
 # walks the stages again nor copies the netlist while another check reads it. After a failed
 # place step a stale database could pass, so the checks are counted as failed and not run.
-placed_checks=(check-place check-place-selftest check-floorplan check-floorplan-selftest)
+placed_checks=(check-place check-place-selftest check-floorplan check-floorplan-selftest check-spares check-spares-selftest)
 if step place make --no-print-directory place; then
   for name in "${placed_checks[@]}"; do
     start "$name" make --no-print-directory -o place THREADS=1 "$name"
