@@ -57,15 +57,24 @@ gds: eco
 	  $(PYTHON_EXE) scripts/gds.py --def $(DESIGN_BUILD)/6_final.def --gds $(DESIGN_BUILD)/6_final.gds \
 	  --platform $(PLATFORM_DIR) --flow-home $(FLOW_HOME)
 
-# One session for the abstract, netlist and constraints, then one for each corner's model.
+# One session for the abstract, netlist and constraints, then one for each corner and mode's
+# Liberty models. The three corners run side by side, each with func before shift. The func
+# stage keeps the name views-CORNER, which the read-back stages take as their input.
+VIEWS_THREADS := 4
+VIEWS_MODEL = $(STAGE) views-$(1)$(if $(filter shift,$(2)),-shift) -i build/stamps/final-spef.sha \
+  -i flow/views.tcl -i scripts/liberty_model.tcl -i constraints/sopris_fse_shift.sdc $(BACK_COMMON) \
+  -o $(VIEWS_DIR)/sopris_fse_$(1)_$(2)_max.lib -o $(VIEWS_DIR)/sopris_fse_$(1)_$(2)_min.lib \
+  $(if $(filter func,$(2)),-o $(VIEWS_DIR)/sopris_fse_$(1).spef) -- \
+  $(BACK_ENV) FSE_VIEWS=$(VIEWS_DIR) FSE_CORNER=$(1) FSE_MODE=$(2) FSE_SPEF=$(DESIGN_BUILD)/6_final.spef \
+  openroad -threads $(VIEWS_THREADS) -no_init -no_splash -exit -log $(BACK_LOGS)/views_$(1)_$(2).log flow/views.tcl
+
 views: eco
 	$(STAGE) views -i build/stamps/final-spef.sha -i flow/views.tcl -i constraints/sopris_fse_shift.sdc \
 	  $(BACK_COMMON) -o $(VIEWS_DIR)/sopris_fse.lef -o $(VIEWS_DIR)/sopris_fse.v -- \
 	  $(BACK_ENV) FSE_VIEWS=$(VIEWS_DIR) $(BACK_OPENROAD) -log $(BACK_LOGS)/views.log flow/views.tcl
-	$(foreach corner,$(CORNERS),$(STAGE) views-$(corner) -i build/stamps/final-spef.sha -i flow/views.tcl \
-	  $(BACK_COMMON) -o $(VIEWS_DIR)/sopris_fse_$(corner).lib -o $(VIEWS_DIR)/sopris_fse_$(corner).spef -- \
-	  $(BACK_ENV) FSE_VIEWS=$(VIEWS_DIR) FSE_CORNER=$(corner) FSE_SPEF=$(DESIGN_BUILD)/6_final.spef \
-	  $(BACK_OPENROAD) -log $(BACK_LOGS)/views_$(corner).log flow/views.tcl$(newline))
+	pids=""; $(foreach corner,$(CORNERS),( $(call VIEWS_MODEL,$(corner),func) && \
+	  $(call VIEWS_MODEL,$(corner),shift) ) & pids="$$pids $$!"; ) \
+	  status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
 	$(MAKE) --no-print-directory views-check
 
 # VIEWS READ BACK
@@ -89,14 +98,65 @@ views-check:
 	  sta -no_init -no_splash -threads $(THREADS) -exit scripts/read_views.tcl$(newline)))
 
 # LIBERTY MODELS AGAINST THE BLOCK
-# Setup, hold and clock-to-output of each port group from each corner's model, and from the final
-# database with that corner's SPEF and the func SDC, one corner a session. It takes under a minute
-# a corner and stays out of the sign-off run, so run it after make views.
+# Every arc of the two models of each corner and mode is timed around a wrapper, and the final
+# database with its SPEF and the mode's SDC at the same index points, one corner and mode a
+# session. An arc off by more than 0.5 ps or missing from a model fails the target with status 1,
+# and anything that cannot run with status 2. It stays out of the sign-off run, so run it after
+# make views.
+.PHONY: check-views-compare-selftest views-compare-top
+COMPARE_DIR := $(VIEWS_CHECK)/compare
+COMPARE_ENV := env VIEWS_DIR=$(VIEWS_DIR)
+COMPARE_STA := sta -no_init -no_splash -threads $(THREADS) -exit scripts/compare_views.tcl
+
 views-compare:
-	@mkdir -p $(VIEWS_CHECK)
-	$(foreach corner,$(CORNERS),env COMPARE_CORNER=$(corner) COMPARE_OUT=$(VIEWS_CHECK) VIEWS_DIR=$(VIEWS_DIR) \
-	  sta -no_init -no_splash -exit scripts/compare_views.tcl$(newline)$(BACK_ENV) COMPARE_CORNER=$(corner) \
-	  COMPARE_OUT=$(VIEWS_CHECK) VIEWS_DIR=$(VIEWS_DIR) $(BACK_OPENROAD) scripts/compare_views.tcl$(newline))
+	@mkdir -p $(COMPARE_DIR)
+	worst=0; for corner in $(CORNERS); do for mode in $(MODES); do status=0; \
+	  for side in max min; do $(COMPARE_ENV) COMPARE_OUT=$(COMPARE_DIR) COMPARE_CORNER=$$corner COMPARE_MODE=$$mode \
+	    COMPARE_SIDE=$$side $(COMPARE_STA) || status=$$?; done; \
+	  if [ $$status -eq 0 ]; then $(BACK_ENV) $(COMPARE_ENV) COMPARE_OUT=$(COMPARE_DIR) COMPARE_CORNER=$$corner \
+	    COMPARE_MODE=$$mode COMPARE_SDC=$(CURDIR)/constraints/sopris_fse_$$mode.sdc \
+	    $(BACK_OPENROAD) scripts/compare_views.tcl || status=$$?; fi; \
+	  if [ $$status -gt 2 ]; then status=2; fi; if [ $$status -gt $$worst ]; then worst=$$status; fi; \
+	  done; done; exit $$worst
+
+# The compare must fail with status 1 on a copy of the BC func minimum model with one hold value
+# 5 ps high and one setup arc taken out, and name both, and with status 2 on a line that is not
+# Liberty and on a missing model. It reuses the block's figures of make views-compare.
+COMPARE_CASE := $(VIEWS_CHECK)/compare_case
+COMPARE_CASE_ENV := $(COMPARE_ENV) COMPARE_OUT=$(COMPARE_CASE) COMPARE_CORNER=BC COMPARE_MODE=func
+
+check-views-compare-selftest:
+	@mkdir -p $(COMPARE_CASE)
+	$(foreach damage,arcs syntax,env FSE_CASE_INPUT=$(VIEWS_DIR)/sopris_fse_BC_func_min.lib \
+	  FSE_CASE_OUTPUT=$(COMPARE_CASE)/$(damage)_min.lib FSE_CASE_DAMAGE=$(damage) tclsh tests/cases/liberty_damaged.tcl$(newline))
+	$(COMPARE_CASE_ENV) COMPARE_SIDE=max $(COMPARE_STA)
+	$(COMPARE_CASE_ENV) COMPARE_SIDE=min COMPARE_MODEL=$(COMPARE_CASE)/arcs_min.lib $(COMPARE_STA)
+	status=0; $(COMPARE_CASE_ENV) COMPARE_BLOCK=$(COMPARE_DIR) tclsh scripts/compare_views.tcl || status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "check-views-compare-selftest: damaged model gave status $$status, expected 1"; exit 1; fi
+	while IFS='|' read -r prefix text; do \
+	  if ! grep -F -- "$$text" $(COMPARE_CASE)/compare_BC_func.txt | grep -q "^$$prefix "; then \
+	    echo "check-views-compare-selftest: no $$prefix line for $$text"; exit 1; fi; done < $(COMPARE_CASE)/arcs_min.lib.expected
+	$(foreach model,syntax_min.lib missing.lib,status=0; \
+	  $(COMPARE_CASE_ENV) COMPARE_SIDE=min COMPARE_MODEL=$(COMPARE_CASE)/$(model) $(COMPARE_STA) || status=$$?; \
+	  if [ $$status -ne 2 ]; then echo "check-views-compare-selftest: $(model) gave status $$status, expected 2"; exit 1; fi$(newline))
+	@echo "check-views-compare-selftest: PASS"
+
+# MODELS IN A TOP
+# A generated top puts a flop on every signal port, with the path outside taking exactly the
+# port's budget, and is timed around the netlist view with its SPEF and the block's own clocks
+# and derates, then around the two models. The slack of each port group is compared. The netlist
+# sessions take about two minutes a corner and mode. It is a report, and fails only when a
+# session cannot run.
+TOP_DIR := $(VIEWS_CHECK)/top
+TOP_CLOCK_SLEW := 20
+
+views-compare-top:
+	@mkdir -p $(TOP_DIR)
+	$(foreach corner,$(CORNERS),$(foreach mode,$(MODES),$(foreach view,netlist model,env FSE_PLATFORM_DIR=$(PLATFORM_DIR) \
+	  ASAP7_USE_VT="LVT RVT" VIEWS_DIR=$(VIEWS_DIR) TOP_OUT=$(TOP_DIR) TOP_VIEW=$(view) TOP_CORNER=$(corner) \
+	  TOP_MODE=$(mode) TOP_CLOCK_SLEW=$(TOP_CLOCK_SLEW) TOP_MODEL_MAX=$(VIEWS_DIR)/sopris_fse_$(corner)_$(mode)_max.lib \
+	  TOP_MODEL_MIN=$(VIEWS_DIR)/sopris_fse_$(corner)_$(mode)_min.lib \
+	  sta -no_init -no_splash -threads $(THREADS) -exit scripts/time_top.tcl$(newline))))
 
 # The abstract check must fail on copies with flow_valid moved to the west edge, hdr_valid half a
 # track off, and clk cut short, and on a missing file.

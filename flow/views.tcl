@@ -24,33 +24,18 @@ if { ![info exists ::env(FSE_CORNER)] } {
   exit 0
 }
 
-# TIMING MODEL OF ONE CORNER
-# Each corner has a session of its own. With several loaded, every model gets the slow
-# corner's clock-to-output, which hides hold misses at the top level.
+# TIMING MODELS OF ONE CORNER AND MODE
+# Each corner and mode has a session of its own. With several corners loaded, every model gets
+# the slow corner's clock-to-output, which hides hold misses at the top level.
 set corner $::env(FSE_CORNER)
+set mode $::env(FSE_MODE)
 set corner_list [list $corner]
 source $flow_dir/corners.tcl
 read_db $out_dir/6_final.odb
 
-# The model is written without a driving cell on the clock port, because write_timing_model
-# counts that cell into every arc and the top level adds its own driver.
-set handle [open $::env(FSE_SDC) r]
-set constraints [read $handle]
-close $handle
-set driver_line {set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]}
-if { [regsub -all -- [string map {\[ \\\[ \] \\\]} $driver_line] $constraints \
-        {set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [delete_from_list [all_inputs] [get_ports clk]]} \
-        constraints] != 1 } {
-  error "expected one line '$driver_line' in $::env(FSE_SDC)"
+set mode_sdc [file dirname $::env(FSE_SDC)]/sopris_fse_$mode.sdc
+set spef_file $::env(FSE_SPEF)
+source [file join [file dirname $flow_dir] scripts liberty_model.tcl]
+if { $mode eq "func" } {
+  file copy -force $spef_file $views_dir/sopris_fse_$corner.spef
 }
-set model_sdc $views_dir/model_$corner.sdc
-set handle [open $model_sdc w]
-puts -nonewline $handle $constraints
-close $handle
-
-set ::clock_tree_built 1
-read_sdc $model_sdc
-read_spef -corner $corner $::env(FSE_SPEF)
-write_timing_model -scene $corner -library_name sopris_fse_$corner -cell_name sopris_fse $views_dir/sopris_fse_$corner.lib
-file copy -force $::env(FSE_SPEF) $views_dir/sopris_fse_$corner.spef
-file delete $model_sdc

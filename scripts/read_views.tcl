@@ -1,7 +1,7 @@
 # Usage: sta -no_init -exit scripts/read_views.tcl
 # Environment: VIEWS_DIR, VIEWS_CORNER (WC, TC or BC), VIEWS_MODE (func or shift), VIEWS_REPORT (the
-# result lines are written there too), FSE_PLATFORM_DIR, ASAP7_USE_VT. The func session also reads
-# the corner's Liberty model. Exit status 0 when every view loads, 1 when one does not.
+# result lines are written there too), FSE_PLATFORM_DIR, ASAP7_USE_VT. Each session also reads the
+# corner's Liberty models of its mode. Exit status 0 when every view loads, 1 when one does not.
 
 set flow_dir [file join [file dirname [file dirname [file normalize [info script]]]] flow]
 set views_dir $::env(VIEWS_DIR)
@@ -124,90 +124,151 @@ if { [llength $unannotated] > 0 } {
 }
 
 # CONSTRAINTS AND TIMING
-# In shift the divider's gate has its test enable held at 1, and OpenSTA passes no clock edge
-# through such a gate. axil_clk then starts at the gate without the latency above it, so paths
-# from axil_clk to core_clk read short of hold here by that latency. Sign-off times the gate.
 set ::clock_tree_built 1
 quiet "read_sdc $mode" { read_sdc $views_dir/sopris_fse_$mode.sdc }
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
+
+# An endpoint that no clock reaches reads as no slack at all, so a clock lost in the views (as
+# through a clock gate whose test enable is held at 1) would pass unseen.
+with_output_to_variable unconstrained_report { check_setup -unconstrained_endpoints }
+set unconstrained 0
+foreach line [split $unconstrained_report \n] {
+  if { [string trim $line] eq "" } {
+    continue
+  }
+  if { ![regexp {There (?:is|are) (\d+) unconstrained endpoints?} $line -> unconstrained] } {
+    fault "unread line from check_setup: $line"
+  }
+}
+if { $unconstrained > 0 } {
+  fault "$unconstrained unconstrained endpoints"
+}
+say "views $corner $mode: $unconstrained unconstrained endpoints"
 say [format "views %s %s: %d cells, %d physical only, %d unresolved, %d unloaded drivers without parasitics,\
  %d loaded, setup %s, hold %s" $corner $mode [llength [get_cells -hierarchical *]] $physical [llength $unresolved] \
   $unloaded [llength $unannotated] [ps $setup] [ps $hold]]
 
-# LIBERTY MODEL
-# Read after the netlist is linked, because the model's cell has the netlist's module name.
-if { $mode eq "func" } {
-  set model_path $views_dir/sopris_fse_$corner.lib
-  quiet "read_liberty" { read_liberty $model_path }
-  set cell [get_lib_cells -quiet sopris_fse_$corner/sopris_fse]
-  if { [llength $cell] != 1 } {
-    fault "no cell sopris_fse in library sopris_fse_$corner"
-  } else {
-    set model_ports {}
-    foreach pin [get_lib_pins sopris_fse_$corner/sopris_fse/*] {
-      if { ![$pin is_bus] } {
-        dict set model_ports [get_name $pin] [get_property $pin direction]
+# An input is held past the port when each of its loads past the buffers holds a constant or
+# belongs to a clock gate.
+proc held_loads { net } {
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if { [get_property $cell is_buffer] || [get_property $cell is_inverter] } {
+      if { ![held_loads [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]] } {
+        return 0
       }
+    } elseif { [sta::pin_case_logic_value $pin] ni {0 1} && ![get_property $cell is_clock_gate] } {
+      return 0
     }
-    set missing {}
-    foreach port [get_ports *] {
-      set name [get_full_name $port]
-      if { ![dict exists $model_ports $name] } {
-        lappend missing $name
-      } elseif { [dict get $model_ports $name] ne [get_property $port direction] } {
-        lappend missing "$name ([dict get $model_ports $name])"
-      }
-      dict unset model_ports $name
-    }
-    set extra [dict keys $model_ports]
-
-    # The model writer takes the supply ports of the database for plain inputs.
-    set supplies [lsearch -all -inline -regexp $extra {^(VDD|VSS)$}]
-    set extra [lsearch -all -inline -not -regexp $extra {^(VDD|VSS)$}]
-    if { [llength $missing] > 0 || [llength $extra] > 0 } {
-      fault "model ports differ from the netlist: missing [lrange $missing 0 4], extra [lrange $extra 0 4]"
-    }
-
-    set timed {}
-    foreach arc_set [$cell timing_arc_sets] {
-      foreach port [list [$arc_set from] [$arc_set to]] {
-        if { $port ne "NULL" } {
-          dict set timed [get_name $port] 1
-        }
-      }
-    }
-    set untimed 0
-    foreach port [get_ports *] {
-      if { ![dict exists $timed [get_full_name $port]] } {
-        incr untimed
-      }
-    }
-
-    # The model's nominal conditions must be those of the corner's cell libraries.
-    set handle [open $model_path r]
-    set model_text [read $handle 4000]
-    close $handle
-    set reference [lindex [get_libs asap7sc7p5t_SEQ_LVT_*] 0]
-    set handle [open [get_property $reference filename] r]
-    set reference_text [read $handle 4000]
-    close $handle
-    set conditions {}
-    foreach key {nom_process nom_voltage nom_temperature} {
-      set model_value ?
-      set reference_value ""
-      regexp "$key\\s*:\\s*(\[-\\d.\]+)" $model_text -> model_value
-      regexp "$key\\s*:\\s*(\[-\\d.\]+)" $reference_text -> reference_value
-      if { ![string is double -strict $model_value] || ![string is double -strict $reference_value]
-           || $model_value != $reference_value } {
-        fault "model $key $model_value differs from [get_name $reference] ($reference_value)"
-      }
-      lappend conditions $model_value
-    }
-    say [format "model %s: %d ports, %d arcs, %d ports without an arc, supplies as plain pins: %s,\
- process %s, %s V, %s C" $corner [llength [get_ports *]] [llength [$cell timing_arc_sets]] $untimed \
-      [expr { [llength $supplies] ? [join $supplies {, }] : "none" }] {*}$conditions]
   }
+  return 1
+}
+
+# LIBERTY MODELS
+# Read after the netlist is linked, because the model's cell has the netlist's module name.
+# The max file times setup and the min file hold, and both must hold the same arcs. A port
+# may go without an arc only when the mode holds it or it reaches no cell in the netlist.
+set arc_counts {}
+foreach side {max min} {
+  set library sopris_fse_${corner}_${mode}_$side
+  set model_path $views_dir/$library.lib
+  quiet "read_liberty $side" { read_liberty -corner $corner -$side $model_path }
+  set cell [get_lib_cells -quiet $library/sopris_fse]
+  if { [llength $cell] != 1 } {
+    fault "no cell sopris_fse in library $library"
+    continue
+  }
+
+  set model_ports {}
+  foreach pin [get_lib_pins $library/sopris_fse/*] {
+    if { ![$pin is_bus] } {
+      dict set model_ports [get_name $pin] [get_property $pin direction]
+    }
+  }
+  set missing {}
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if { ![dict exists $model_ports $name] } {
+      lappend missing $name
+    } elseif { [dict get $model_ports $name] ne [get_property $port direction] } {
+      lappend missing "$name ([dict get $model_ports $name])"
+    }
+    dict unset model_ports $name
+  }
+  set extra [dict keys $model_ports]
+  if { [llength $missing] > 0 || [llength $extra] > 0 } {
+    fault "$library ports differ from the netlist: missing [lrange $missing 0 4], extra [lrange $extra 0 4]"
+  }
+
+  set timed {}
+  set arcs 0
+  foreach arc_set [$cell timing_arc_sets] {
+    incr arcs
+    foreach port [list [$arc_set from] [$arc_set to]] {
+      if { $port ne "NULL" } {
+        dict set timed [get_name $port] 1
+      }
+    }
+  }
+  dict set arc_counts $side $arcs
+  set held {}
+  set open {}
+  set untimed {}
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if { [dict exists $timed $name] } {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    set net [[$pin term] net]
+    if { [sta::pin_case_logic_value $pin] in {0 1} } {
+      lappend held $name
+    } elseif { [llength [get_pins -quiet -of_objects $net]] == 0 } {
+      lappend open $name
+    } elseif { [get_property $port direction] eq "input" && [held_loads $net] } {
+      lappend held $name
+    } else {
+      lappend untimed $name
+    }
+  }
+  if { [llength $untimed] > 0 } {
+    fault "$library: [llength $untimed] ports without an arc: [lrange $untimed 0 4]"
+  }
+
+  # The nominal conditions must be those of the corner's cell libraries, and the supplies
+  # must be power and ground pins.
+  set handle [open $model_path r]
+  set model_text [read $handle]
+  close $handle
+  set reference [lindex [get_libs asap7sc7p5t_SEQ_LVT_*] 0]
+  set handle [open [get_property $reference filename] r]
+  set reference_text [read $handle 4000]
+  close $handle
+  set conditions {}
+  foreach key {nom_process nom_voltage nom_temperature} {
+    set model_value ?
+    set reference_value ""
+    regexp "$key\\s*:\\s*(\[-\\d.\]+)" $model_text -> model_value
+    regexp "$key\\s*:\\s*(\[-\\d.\]+)" $reference_text -> reference_value
+    if { ![string is double -strict $model_value] || ![string is double -strict $reference_value]
+         || $model_value != $reference_value } {
+      fault "$library $key $model_value differs from [get_name $reference] ($reference_value)"
+    }
+    lappend conditions $model_value
+  }
+  foreach { supply type } {VDD primary_power VSS primary_ground} {
+    if { ![regexp "pg_pin \\($supply\\) .\\s*voltage_name : $supply;\\s*pg_type : $type;" $model_text]
+         || ![regexp "voltage_map \\($supply, " $model_text] } {
+      fault "$library: no $type pin $supply with its voltage"
+    }
+  }
+  say [format "model %s: %d ports, %d arcs, without an arc %d held by the mode (%s) and %d unconnected (%s),\
+ process %s, %s V, %s C" $library [llength [get_ports *]] $arcs [llength $held] [join $held {, }] \
+    [llength $open] [join $open {, }] {*}$conditions]
+}
+if { [dict size $arc_counts] == 2 && [dict get $arc_counts max] != [dict get $arc_counts min] } {
+  fault "the max model has [dict get $arc_counts max] arcs and the min model [dict get $arc_counts min]"
 }
 
 exit [expr { [llength $faults] > 0 ? 1 : 0 }]
