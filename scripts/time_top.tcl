@@ -85,11 +85,20 @@ proc filter::delete_from_list { items removed } {
   return [lmap item $items { expr { $item in $removed ? [continue] : $item } }]
 }
 
+# In the model session only the divider's gate is asked for by name; the SDC's other cell lists
+# (scan flops, clock gates) are inside the model and come back empty.
 proc filter::get_cells { args } {
   if { $::view eq "model" } {
-    return model_divider_gate
+    return [expr { [string match *clk_div* [lindex $args end]] ? "model_divider_gate" : "" }]
   }
   return [::get_cells {*}$args]
+}
+
+proc filter::set_disable_timing { args } {
+  if { $::view eq "model" } {
+    return
+  }
+  ::set_disable_timing {*}$args
 }
 
 proc filter::get_pins { args } {
@@ -127,6 +136,13 @@ proc filter::create_generated_clock { args } {
 # A held port's flop launches nothing. A value of 1 goes onto the loads past the port's buffers,
 # as in the model comparison, so that the clock gates stay free.
 proc filter::set_case_analysis { value names } {
+  if { [llength $names] > 0 && [lindex $names 0] ni [lmap bit $::bits { lindex $bit 0 }] } {
+    # Pins inside the block, which the netlist session holds as the block does.
+    if { $::view ne "model" } {
+      ::set_case_analysis $value $names
+    }
+    return
+  }
   foreach name $names {
     set flop [::get_cells [flop_name launch $name]]
     set_disable_timing -from CLK -to QN $flop
@@ -320,14 +336,14 @@ set block_sdc $views_dir/sopris_fse_$mode.sdc
 proc read_block_sdc { path } {
   set reader [interp create]
   foreach command {get_ports delete_from_list get_cells get_pins create_clock create_generated_clock
-                   set_case_analysis set_input_delay set_output_delay source} {
+                   set_case_analysis set_disable_timing set_input_delay set_output_delay source} {
     interp alias $reader $command {} filter::$command
   }
   interp alias $reader all_inputs {} filter::all_ports input
   interp alias $reader all_outputs {} filter::all_ports output
   interp alias $reader at_mean_arrival {} list -clock
   foreach command {set_clock_uncertainty set_propagated_clock set_timing_derate get_lib_cells all_clocks
-                   get_clocks} {
+                   get_clocks get_full_name} {
     interp alias $reader $command {} $command
   }
   foreach command {set_driving_cell set_load} {
