@@ -23,26 +23,10 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # TEST PORTS HELD
-# Case analysis: scan shift selects the scan input of every flop. The constant goes on the
-# flops' SE pins, not on scan_en, which also drives the clock gates' SE pins. OpenSTA passes no
-# rising edge through an ICG with SE held at 1 (the condition of its falling-edge arc is then
-# true and disables the unconditional arc), which left most registers untimed. Spare flops have
-# SE tied low and are left out. The synthesized netlist has no scan flops, so the list is empty.
-set scan_select_pins {}
-foreach flop [get_cells -hierarchical -filter "ref_name =~ SDFH*" *] {
-  if { ![string match spare_* [get_full_name $flop]] } {
-    lappend scan_select_pins [get_pins -of_objects $flop -filter "lib_pin_name == SE"]
-  }
-}
-if { [llength $scan_select_pins] > 0 } {
-  set_case_analysis 1 $scan_select_pins
-}
-# scan_mode holds the divider's gate open, so axil_clk follows clk as generated above. It has no
-# case analysis, for the same reason.
-# Disabled arcs: the SE checks of every clock gate. SE stays at 1 through shift (scan_en at the
-# core gates, scan_mode at the divider's), so these checks are left out as the constant left them
-# out.
-set_disable_timing -from CLK -to SE [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
+# Case analysis: scan shift selects the scan input of every flop.
+set_case_analysis 1 [get_ports scan_en]
+# Case analysis: test mode opens every clock gate, the divider's included.
+set_case_analysis 1 [get_ports scan_mode]
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay

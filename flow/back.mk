@@ -70,6 +70,7 @@ VIEWS_MODEL = $(STAGE) views-$(1)$(if $(filter shift,$(2)),-shift) -i build/stam
 
 views: eco
 	$(STAGE) views -i build/stamps/final-spef.sha -i flow/views.tcl -i constraints/sopris_fse_shift.sdc \
+	  -i constraints/sopris_fse_shift_sta.sdc \
 	  $(BACK_COMMON) -o $(VIEWS_DIR)/sopris_fse.lef -o $(VIEWS_DIR)/sopris_fse.v -- \
 	  $(BACK_ENV) FSE_VIEWS=$(VIEWS_DIR) $(BACK_OPENROAD) -log $(BACK_LOGS)/views.log flow/views.tcl
 	pids=""; $(foreach corner,$(CORNERS),( $(call VIEWS_MODEL,$(corner),func) && \

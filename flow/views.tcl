@@ -18,9 +18,10 @@ if { ![info exists ::env(FSE_CORNER)] } {
     [$die xMin] [$die yMin] [$die xMax] [$die yMax]
   write_abstract_lef -bloat_occupied_layers $views_dir/sopris_fse.lef
   write_verilog $views_dir/sopris_fse.v
-  foreach mode {func shift} {
-    file copy -force [file dirname $::env(FSE_SDC)]/sopris_fse_$mode.sdc $views_dir/sopris_fse_$mode.sdc
-  }
+  # The shift view is the plain-OpenSTA form of the shift SDC (constraints/sopris_fse_shift_sta.sdc).
+  set constraints_dir [file dirname $::env(FSE_SDC)]
+  file copy -force $constraints_dir/sopris_fse_func.sdc $views_dir/sopris_fse_func.sdc
+  file copy -force $constraints_dir/sopris_fse_shift_sta.sdc $views_dir/sopris_fse_shift.sdc
   exit 0
 }
 
