@@ -280,18 +280,28 @@ at a Manhattan distance equal to its side, so the pitch is about 25 um where the
 mean density. Fixes land where the logic is, so the reach shrinks with the square root of the
 mean cell density over the local one, down to 17 um.
 
-``flow/spares.tcl`` places the clusters after global placement and after the scan chains are
-stitched, before the tie repair and detailed placement:
+``flow/spares.tcl`` places the clusters at the end of the placement stage, once the design is
+legal and its mirroring set:
 
 - Sample points every 2 um are kept where a row lies and no placement blockage does. The rows are
   already cut around the macros and their keep-outs.
-- The cell density of global placement is taken in 10 um bins, as cell area over the free area of
-  the bin. The mean over the standard-cell area was 0.31.
+- The cell density is taken in 10 um bins, as cell area over the free area of the bin. The mean
+  over the standard-cell area was 0.31.
 - The whole standard-cell area is one tile at first. A tile gets a cluster at the sample point
   nearest its Manhattan centre when every point of the tile lies within the tile's reach of it.
   Otherwise it is halved across its longer side, and each half is tried again.
-- The cells of the cluster are placed in three rows around that point, and detailed placement
-  legalises them with the rest. ``spare_sites.txt`` lists the sites and their reach.
+- The cells of the cluster are placed in three rows around that point. Every other cell is then
+  locked, and detailed placement moves only the spares into the nearest free sites (3.9 um at
+  most). ``spare_sites.txt`` lists the sites and their reach.
+
+Our first trial added the spares right after global placement and legalised them with the design.
+Placement timing did not move, but the design cells moved 10% further in legalisation and the tree
+built on them came out 4.8 ps later at SS (353.3 ps of insertion at the tree stage, over the 350 ps
+limit, against 348.5 ps in release 1.0). The tree stage on the same placement with every spare
+removed gave the same 353.3 ps, so the cause was the disturbed placement and not the spares. Placed
+into free sites after legalisation, the spares move no design cell, and the tree stage of the
+release 1.1 build gave 348.5 ps, 287.5 ps and 61.0 ps of insertion, earliest sink and skew at SS,
+equal to release 1.0.
 
 Instances are named ``spare_<cluster>_<kind>_<index>``, and a cluster's tie is
 ``spare_<cluster>_tie`` on the net ``spare_<cluster>_low``.
@@ -331,10 +341,10 @@ and then reconnects the pins.
 Cost
 ~~~~
 
-Figures from the trial placement of the release 1.0 floorplan and grid (commit 914c985) with the
-spares added. Leakage is the state with every input low, from the TT Liberty at 25 C.
+Figures from the placement stage of the release 1.1 build (run 13). Leakage is the state with every
+input low, from the TT Liberty at 25 C.
 
-.. list-table:: Spare cells in the trial placement
+.. list-table:: Spare cells, placement of run 13
    :header-rows: 1
 
    * - item
@@ -356,34 +366,6 @@ spares added. Leakage is the state with every input low, from the TT Liberty at 
 
 The leakage is negligible next to the 30 mW of logic assumed for the grid, and the 0.7 points of
 utilization leave the outline as it was frozen.
-
-The trial ran the placement and tree stages on the release 1.0 grid database, with estimated
-parasitics. Placement timing did not move. The tree did: its latest sink is the divider's phase
-register, as in release 1.0, and it came 4.8 ps later. The same tree stage on the same placement
-with every spare cell removed gave the same figures, so the change comes from the placement that the
-spare cells disturb, not from the spare flops' clock pins.
-
-.. list-table:: Trial against release 1.0 (core_clk at SS, tree stage, estimated parasitics)
-   :header-rows: 1
-
-   * - figure
-     - release 1.0
-     - with spares
-   * - worst setup slack, TNS after placement
-     - -30.3 ps, -63.4 ps
-     - -30.3 ps, -63.4 ps
-   * - placed instances, without spares
-     - 46,883
-     - 46,883
-   * - insertion (limit 350 ps)
-     - 348.5 ps
-     - 353.3 ps
-   * - earliest sink
-     - 287.5 ps
-     - 280.0 ps
-   * - skew
-     - 61.0 ps
-     - 73.3 ps
 
 ``scripts/check_spares.tcl`` samples the standard-cell area every 1 um outside the macros and
 blockages and fails when a point has no spare of some kind within 30 um, fewer than 20 spare gates
