@@ -82,8 +82,8 @@ pdn: floorplan
 	  $(FRONT_ENV) $(OPENROAD) -log $(LOGS)/2_pdn.log flow/pdn.tcl
 
 place: pdn
-	$(STAGE) place -i build/stamps/pdn.sha -i flow/place.tcl -i flow/scan_stitch.tcl -i flow/corners.tcl \
-	  -i $(FUNC_SDC) -o $(DESIGN_BUILD)/3_place.odb -- \
+	$(STAGE) place -i build/stamps/pdn.sha -i flow/place.tcl -i flow/scan_stitch.tcl -i flow/spares.tcl \
+	  -i flow/corners.tcl -i $(FUNC_SDC) -o $(DESIGN_BUILD)/3_place.odb -- \
 	  $(FRONT_ENV) $(OPENROAD) -log $(LOGS)/3_place.log flow/place.tcl
 	$(MAKE) --no-print-directory check-slvt SLVT_INPUTS=$(DESIGN_BUILD)/3_place.odb
 

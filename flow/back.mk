@@ -58,8 +58,8 @@ gds: eco
 	  --platform $(PLATFORM_DIR) --flow-home $(FLOW_HOME)
 
 # One session for the abstract, netlist and constraints, then one for each corner and mode's
-# Liberty models. The three corners run side by side, each with func before shift. The func
-# stage keeps the name views-CORNER, which the read-back stages take as their input.
+# Liberty models. The three corners run side by side, each with func before shift. Each read-back
+# stage takes the stamp of its corner and mode.
 VIEWS_THREADS := 4
 VIEWS_MODEL = $(STAGE) views-$(1)$(if $(filter shift,$(2)),-shift) -i build/stamps/final-spef.sha \
   -i flow/views.tcl -i scripts/liberty_model.tcl -i constraints/sopris_fse_shift.sdc $(BACK_COMMON) \
@@ -92,7 +92,8 @@ views-check:
 	  $(CHECK_LEF_PINS) CHECK_LEF=$(VIEWS_DIR)/sopris_fse.lef \
 	  openroad -threads 1 -no_init -no_splash -exit -log $(VIEWS_CHECK)/lef_pins.log scripts/check_lef_pins.tcl
 	$(foreach corner,$(CORNERS),$(foreach mode,$(MODES),$(STAGE) views-read-$(corner)-$(mode) \
-	  -i build/stamps/views.sha -i build/stamps/views-$(corner).sha -i scripts/read_views.tcl -i flow/corners.tcl \
+	  -i build/stamps/views.sha -i build/stamps/views-$(corner)$(if $(filter shift,$(mode)),-shift).sha \
+	  -i scripts/read_views.tcl -i flow/corners.tcl \
 	  -o $(VIEWS_CHECK)/read_$(corner)_$(mode).txt -- \
 	  env FSE_PLATFORM_DIR=$(PLATFORM_DIR) ASAP7_USE_VT="LVT RVT" VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$(corner) \
 	  VIEWS_MODE=$(mode) VIEWS_REPORT=$(VIEWS_CHECK)/read_$(corner)_$(mode).txt \
