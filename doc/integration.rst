@@ -21,9 +21,10 @@ at that commit and do not depend on the shift SDC. Every figure is from run 13 u
 otherwise. The few that could not be measured on run 13 come from a rebuild of release 1.0 (commit
 914c985) that stopped after detailed routing, and they are marked as such.
 
-The sign-off run inside ``make signoff`` at bdc3bad passed 29 checks and failed ``record`` alone,
-on the cell area of the spare cells against release 1.0's recorded figures. The README gives the
-verdicts of the record and release runs that follow.
+Release 1.1 is signed off. The release run on run 13's database ended in SIGNOFF PASS with 30 checks
+passing. The sign-off run inside ``make signoff`` had passed 29 checks and failed ``record`` alone, on
+the cell area of the spare cells against release 1.0's recorded figures, and the record was renewed
+before the release run.
 
 Views
 -----

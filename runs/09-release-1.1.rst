@@ -58,6 +58,17 @@ views ran beside the whole of run 13 (up to 20 threads on 15 cores), so the rout
 took about twice their time in run 10. The router's work was the same: 0 markers after
 detailed routing and after the ECO round's reroute, and no antenna violation.
 
+The sign-off run inside ``make signoff`` ended so::
+
+    FAIL  record       17 of 18 items passed, 0 s
+    SIGNOFF FAIL sopris_fse (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels
+
+Its one failed item was ``cell_area_um2: 8375, recorded as 8130.7 (within 163)``, the spare cells'
+3.0% against release 1.0's record. The record run (``--record``, 40.5 min beside the end of the make
+run and a CI run) ended in SIGNOFF PASS with 29 passed and wrote ``runs/signoff.csv``, and the
+release run (``--release``, 29.2 min) then ended in SIGNOFF PASS with 30 passed. This database is
+release 1.1.
+
 Spare cells
 -----------
 
@@ -214,13 +225,17 @@ What failed or went unchecked
   one.
 - Run 13 is one build from an empty ``build/``, but it ran in three ``make signoff`` invocations at
   three commits, as described above. A second clean build of bdc3bad was not run.
-- The placement stage's inputs do not list ``flow/spares.tcl``, and the read-back stages take the
-  shift models' stamps only through the views stage, so a change to either script alone would not
-  rerun its stage. Both were found after the build started and are left for the next build, because
-  adding them changes the stage stamps of this one.
-- The views read in plain OpenSTA are up to 3 ps below the block's own figures on port paths at SS,
-  because plain OpenSTA counts the SRAM clock pins into the mean clock arrival that the port budgets
-  start from. The 1 ps aim for the shift read-back is met on register paths only.
+- The placement stage's inputs did not list ``flow/spares.tcl``, and the read-back stages took the
+  shift models' stamps only through the views stage, so a change to either alone would not have rerun
+  its stage. Both were found after the build started and were fixed after the release commit
+  (8dd39d1), so the next build's placement and read-back stamps differ from run 13's.
+- The clock-pin slew at TT rose from 36.2 to 57.2 ps, under the 60 ps limit. The worst pin is a spare
+  flop's (``spare_0_flop_1/CLK``), on an ``axil_clk`` leaf that cluster 0 shares with registers. We did
+  not measure the worst register pin apart from the spares.
+- The views read in plain OpenSTA differ from sign-off by up to 3.1 ps on port paths at SS (worst hold
+  +32.5 against +29.4 ps; TT and FF agree within 0.1 ps), because plain OpenSTA counts the SRAM clock
+  pins into the mean clock arrival that the port budgets start from. The 1 ps aim for the shift
+  read-back is met at TT and FF and on register paths, not on port paths at SS.
 - The shift SDC of the views leaves ``scan_mode`` free, which sign-off's port-buffer rule fails. A
   buffer at the ``scan_mode`` port needs a new layout.
 - Not run: the abstract in a top-level route, the top's grid connection through V9, the models in a
