@@ -151,6 +151,24 @@ worst-paths:
 
 include flow/back.mk
 
+# RELEASE 1.1 BASE
+# Release 1.2 is a metal-only change of release 1.1's final database, so that database is rebuilt
+# from the release commit's own sources, taken from this repository's history with git archive into
+# build/base/src. Its make runs there with build/base/build as its build folder.
+BASE_COMMIT := bdc3bad2cd8b5f1735fb683acfc770db35967147
+BASE_DIR := $(BUILD)/base
+BASE_SRC := $(BASE_DIR)/src
+BASE_BUILD := $(BASE_DIR)/build/$(DESIGN)
+BASE_TARGETS := eco check-clock-tree check-spares-final
+
+.PHONY: base
+base:
+	rm -rf $(BASE_SRC)
+	mkdir -p $(BASE_SRC) $(BASE_DIR)/build
+	git -C $(CURDIR) archive $(BASE_COMMIT) | tar -x -C $(BASE_SRC)
+	ln -sfn ../build $(BASE_SRC)/build
+	$(MAKE) --no-print-directory -C $(BASE_SRC) $(BASE_TARGETS) ROUTE_THREADS=10
+
 # SIGN-OFF
 SIGNOFF_CONFIG := signoff/sopris_fse.toml
 SIGNOFF_OUT := $(BUILD)/signoff
