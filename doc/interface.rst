@@ -572,7 +572,7 @@ Write strobes select the bytes written in read-write registers and are ignored b
      - 0x00000078
      - Bits 7:0 ticks after which an FST entry is expired (default 120). An entry is expired when the
        age stamp minus its stamp, modulo 256, is AGE_TIMEOUT or more. A value of 0 turns aging off, and no
-       entry is then expired.
+       entry is then expired. Bits 31:8 are not stored, so a write of 0x100 also turns aging off.
    * - 0x0034
      - AGE_STAMP
      - RO
@@ -806,13 +806,16 @@ Requests that meet
      - Finished contexts hold their entries and ``hdr_ready`` stays low until a context frees. No entry is
        lost or repeated.
    * - AGE_TIMEOUT write and FST requests in flight
-     - Each probe, insert and sweep step reads its set once and judges both ways with one AGE_TIMEOUT
-       value, the old or the new, so that a probe never sees one way expired under the old value and the
-       other under the new. Every request whose header or sweep step reaches the FST after the ``clk``
+     - Each probe and sweep step reads its set once and judges both ways with one AGE_TIMEOUT value, the
+       old or the new, so that a probe never sees one way expired under the old value and the other
+       under the new. Every request whose header or sweep step reaches the FST after the ``clk``
        edge at which ``bvalid`` rises for the write uses the new value. While the value is 0, a probe
        hits a matching way of its direction and captured generation whatever its age and never reports
        ``fst_expired``, and the sweep clears only ways of an older generation. Entries keep their stamps
-       while aging is off, so ways that are old enough are expired again as soon as a nonzero value is
-       written. The insert's choice between two valid ways (the older one) does not depend on AGE_TIMEOUT.
+       while aging is off, so a way whose age is AGE_TIMEOUT or more when a nonzero value is written is
+       expired at once. Ages count modulo 256 ticks, so a way kept for 256 ticks or more with aging off
+       reads the remainder as its age. An insert does not test expiry, and its choice between two valid
+       ways (the older one) does not depend on AGE_TIMEOUT. An AXI4-Lite reset returns AGE_TIMEOUT to
+       120, which turns aging on again.
    * - AXI4-Lite read and write of one register at one edge
      - The read returns the old or the new value. The order is free.
