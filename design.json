@@ -65,9 +65,9 @@
       "+test=reset_core",
       "+test=reset_axil",
       "+test=backpressure",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=1 +seeds=3",
+      "+test=aging",
+      "+test=id"
     ]
   },
   "spec": "doc/plan.rst",

@@ -41,7 +41,9 @@ package fse_model_pkg;
   localparam bit [15:0] REG_TABLE_DATA0     = 16'h0060;
   localparam bit [15:0] REG_COUNTER0        = 16'h0100;
 
-  localparam bit [31:0] ID_VALUE          = 32'h4653_0001;
+  localparam bit [15:0] ID_BLOCK          = 16'h4653;
+  localparam bit [15:0] ID_REVISION       = 16'd2;
+  localparam bit [31:0] ID_VALUE          = {ID_BLOCK, ID_REVISION};
   localparam bit [31:0] AGE_TICK_DEFAULT  = 32'h32A9_F87F;
   localparam bit [31:0] AGE_TIMEOUT_DEFAULT = 32'h0000_0078;
 
@@ -472,6 +474,14 @@ package fse_model_pkg;
       return row[32 * pointer[1:0] +: 32];
     endfunction
 
+    // AGING
+    // An AGE_TIMEOUT of 0 turns aging off, so no way is then expired whatever its age.
+    function bit fst_expired(bit [7:0] stamp);
+      bit [7:0] age;
+      age = age_stamp - stamp;
+      return age_timeout != 8'd0 && age >= age_timeout;
+    endfunction
+
     // FST PROBE
     function probe_t fst_probe(header_t header, bit [7:0] captured_generation);
       probe_t probe;
@@ -484,14 +494,12 @@ package fse_model_pkg;
         bit [31:0] half;
         half = fst_result[set][32 * w +: 32];
         if (half[31] && fst_key[w][set] == key) begin
-          bit [7:0] age;
           bit same_generation;
           bit same_direction;
           bit young;
-          age = age_stamp - half[29:22];
           same_generation = half[21:14] == captured_generation;
           same_direction = half[30] == header.direction;
-          young = age < age_timeout;
+          young = !fst_expired(half[29:22]);
           probe.way = w;
           probe.route_pointer = half[10:0];
           probe.hit = same_generation && same_direction && young;
@@ -774,10 +782,8 @@ package fse_model_pkg;
       for (int s = 0; s < 256; s++)
         for (int w = 0; w < 2; w++) begin
           bit [31:0] half;
-          bit [7:0] age;
           half = fst_result[s][32 * w +: 32];
-          age = age_stamp - half[29:22];
-          if (half[31] && (age >= age_timeout || half[21:14] != generation)) begin
+          if (half[31] && (fst_expired(half[29:22]) || half[21:14] != generation)) begin
             fst_result[s][32 * w + 31] = 0;
             fst_half_known[w][s] = 0;
             cleared++;

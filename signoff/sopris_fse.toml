@@ -93,3 +93,44 @@ fails = "bench:run/test=fst"
 [[fault]]
 patch = "tests/faults/r15_command_lost.patch"
 fails = "bench:run/test=reset_core"
+
+# RELEASE 1.2
+# A metal-only change of release 1.1's final database, rebuilt by make base (doc/metal_eco.rst).
+# The ECO may change M1 to M7 and V1 to V6, since the detailed router may rewire signal nets around
+# the patched ones on the signal layers, M1 pin access and the vias between them. The layers listed
+# here must stay exactly as in the base: the grid's M8 and M9 with the vias up from M7.
+[frozen]
+start = "build/base/build/sopris_fse/6_final.odb"
+keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline"]
+layers = ["V7", "M8", "V8", "M9", "V9", "Pad"]
+
+# Each patch puts back one wrong reading of an AGE_TIMEOUT of 0 or of the ID revision.
+# The zero test left out, as in release 1.1
+[[fault]]
+patch = "tests/faults/age_off_term_removed.patch"
+fails = "bench:run/test=aging"
+
+# The zero test inverted
+[[fault]]
+patch = "tests/faults/age_off_term_inverted.patch"
+fails = "bench:run/test=aging"
+
+# Aging turned off for way 0 alone
+[[fault]]
+patch = "tests/faults/age_off_way0_only.patch"
+fails = "bench:run/test=aging"
+
+# Aging turned off for way 1 alone
+[[fault]]
+patch = "tests/faults/age_off_way1_only.patch"
+fails = "bench:run/test=aging"
+
+# ID revision 1, as in release 1.1
+[[fault]]
+patch = "tests/faults/id_revision1.patch"
+fails = "bench:run/test=id"
+
+# ID revision 3
+[[fault]]
+patch = "tests/faults/id_revision3.patch"
+fails = "bench:run/test=id"

@@ -122,6 +122,7 @@ module sopris_fse_tb;
     bit [7:0] probe_generation[$];
     bit [7:0] generation;
     bit       manual_fst;
+    bit       age_window;      // taken while an AGE_TIMEOUT write was in progress
   endclass
 
   typedef struct {
@@ -143,6 +144,9 @@ module sopris_fse_tb;
   bit         twin_next;
   bit         bump_window;
   bit         stale_or_miss;
+  bit         age_window;          // an AGE_TIMEOUT write is in progress
+  bit [7:0]   age_timeout_next;    // the value that it writes
+  bit         sweep_may_clear;     // the sweep may clear a way before its probe
   int         entries_seen;
   longint     entry_cycles[$];
   bit [15:0]  next_cookie;
@@ -254,6 +258,33 @@ module sopris_fse_tb;
     return '{hit: 0, expired: 0, stale: 0, way: -1, route_pointer: 0};
   endfunction
 
+  // AGE_TIMEOUT WRITES
+  // A probe judges both ways with the old or the new AGE_TIMEOUT while a write of it is in progress.
+  // While the sweep may clear ways that the model still holds, each found way may also be gone.
+  function automatic void age_probes(expect_c expected);
+    bit [7:0] current;
+    expected.probes.delete();
+    expected.probes.push_back(model.fst_probe(expected.header, model.generation));
+    if (expected.age_window) begin
+      current = model.age_timeout;
+      model.age_timeout = age_timeout_next;
+      expected.probes.push_back(model.fst_probe(expected.header, model.generation));
+      model.age_timeout = current;
+    end
+    if (sweep_may_clear && expected.probes[0].way >= 0)
+      expected.probes.push_back(probe_miss_outcome());
+  endfunction
+
+  // Called before the AGE_TIMEOUT write is offered. Every lookup in flight may meet the new value.
+  function automatic void open_age_window(bit [7:0] value);
+    age_timeout_next = value;
+    age_window = 1;
+    foreach (pending[cookie]) begin
+      pending[cookie].age_window = 1;
+      age_probes(pending[cookie]);
+    end
+  endfunction
+
   function automatic void register_header(bit [255:0] data);
     expect_c expected;
     header_t header;
@@ -270,6 +301,10 @@ module sopris_fse_tb;
       probe_override.delete();
     end else
       expected.probes.push_back(model.fst_probe(header, model.generation));
+    if (age_window || sweep_may_clear) begin
+      expected.age_window = age_window;
+      age_probes(expected);
+    end
     // Around a bump the probe may see either generation, and the sweep may already have cleared a way
     // of the old one.
     if (bump_window || stale_or_miss) begin
@@ -424,6 +459,18 @@ module sopris_fse_tb;
       if ($isunknown(flow_data))
         fail($sformatf("flow_data has unknown bits: %h", flow_data));
       check_entry(flow_data);
+    end
+
+    // The written AGE_TIMEOUT holds from the clk edge at which bvalid rises, one edge before the
+    // monitor sees bvalid high, so a header taken at that edge or later is judged with it alone.
+    if (age_window && axil_bvalid === 1'b1 && previous_bvalid !== 1'b1) begin
+      model.age_timeout = age_timeout_next;
+      age_window = 0;
+      foreach (pending[cookie])
+        if (pending[cookie].age_window && pending[cookie].accept_cycle >= cycle - 1) begin
+          pending[cookie].age_window = 0;
+          age_probes(pending[cookie]);
+        end
     end
 
     // headers
@@ -1192,6 +1239,9 @@ module sopris_fse_tb;
     twin_next = 0;
     bump_window = 0;
     stale_or_miss = 0;
+    age_window = 0;
+    age_timeout_next = 0;
+    sweep_may_clear = 0;
     headers_accepted = 0;
     entries_seen = 0;
     contexts = 0;
@@ -1232,7 +1282,20 @@ module sopris_fse_tb;
         procedures.run_review(7);
       end
       "backpressure": procedures.test_backpressure();
-      "random":       procedures.test_random();
+      "random": begin
+        int seeds;
+        seeds = 1;
+        void'($value$plusargs("seeds=%d", seeds));
+        for (int pass = 0; pass < seeds; pass++) begin
+          random_state = 32'h9E37_79B9 ^ ((seed_value + 32'(pass)) * 32'h0101_0101);
+          if (random_state == 0)
+            random_state = 1;
+          procedures.test_random();
+          wait_drain();
+        end
+      end
+      "aging":        procedures.test_aging();
+      "id":           procedures.test_id();
       "review2":      procedures.test_review2();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase

@@ -1850,6 +1850,8 @@
     bit set_busy[256];
     int bumps;
 
+    random_pool.delete();
+    ready_percent = 100;
     bring_up();
     write_reference_rules();
     rule = rule_any(1);
@@ -3062,4 +3064,553 @@
     wait_drain();
     $display("case 7: TABLE_CMD taken %0d to %0d clk cycles after the first header of the burst", earliest, latest);
     check_counters("case 7");
+  endtask
+
+  // ID
+  task automatic test_id();
+    bit [31:0] value;
+
+    reset_both();
+    read_register(REG_ID, value);
+    expect_that(value == ID_VALUE && value[31:16] == ID_BLOCK && value[15:0] == ID_REVISION,
+                $sformatf("ID reads %h, expected block %h and revision %0d", value, ID_BLOCK, ID_REVISION));
+    wait_core_ready();
+    enable(1);
+    for (int low = 1; low < 4; low++)
+      expect_register(REG_ID | 16'(low), ID_VALUE);
+
+    // refused writes with every strobe pattern change nothing
+    write_register(REG_AGE_TIMEOUT, 32'h0000_0033);
+    write_register(REG_TABLE_ADDR, 32'h0003_0011);
+    for (int strobe = 0; strobe < 16; strobe++) begin
+      write_register(REG_ID | 16'(strobe % 4), ~ID_VALUE ^ 32'(strobe), 2'b10, 4'(strobe));
+      expect_register(REG_ID, ID_VALUE);
+    end
+    expect_register(REG_AGE_TIMEOUT, 32'h0000_0033);
+    expect_register(REG_TABLE_ADDR, 32'h0003_0011);
+    expect_register(REG_CONTROL, 32'h1);
+
+    // each reset alone
+    @(negedge clk);
+    axil_rst_n = 1'b0;
+    wait_cycles(8);
+    axil_rst_n = 1'b1;
+    data_cache_reset();
+    model.age_timeout = AGE_TIMEOUT_DEFAULT[7:0];
+    expect_register(REG_ID, ID_VALUE);
+    expect_register(REG_AGE_TIMEOUT, AGE_TIMEOUT_DEFAULT);
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_cycles(8);
+    rst_n = 1'b1;
+    model.core_reset();
+    expect_register(REG_ID, ID_VALUE);
+    wait_core_ready();
+    write_register(REG_ID, 32'h0, 2'b10);
+    expect_register(REG_ID, ID_VALUE);
+  endtask
+
+  // AGING TURNED OFF
+  // Three cases, each from a reset of both domains. +test=aging runs all three, or one with +case=N.
+  // The aging flows are TCP flows inserted by a SYN and probed with SYN and ACK, which never inserts
+  // or deletes, so that only the sweep changes the FST while the probes run.
+  header_t   age_flows[$];
+  int        age_sets[$];
+  header_t   age_walkers[$];
+  bit [15:0] age_cookies[$];
+  int        age_flow_of[$];   // index into age_flows, -1 for a walk of another flow
+
+  task automatic test_aging();
+    int only;
+    only = 0;
+    void'($value$plusargs("case=%d", only));
+    for (int number = 1; number <= 3; number++)
+      if (only == 0 || only == number) begin
+        int errors_before;
+        wait_drain();
+        errors_before = errors;
+        age_cookies.delete();
+        age_flow_of.delete();
+        case (number)
+          1: aging_in_traffic();
+          2: aging_sweep();
+          default: aging_write_in_flight();
+        endcase
+        wait_drain();
+        $display("aging case %0d: %0d errors", number, errors - errors_before);
+      end
+  endtask
+
+  function automatic header_t age_probe(header_t flow);
+    header_t header;
+    header = flow;
+    header.tcp_flags = TCP_SYN | TCP_ACK;
+    return header;
+  endfunction
+
+  task automatic insert_flow(header_t header);
+    entry_t entry;
+    lookup_one(header, entry);
+    expect_that(entry.fst_insert, $sformatf("bench: flow of FST set %0d not inserted", model.fst_set(header)));
+    fst_barrier(header);
+  endtask
+
+  // Pairs of flows in both ways of free FST sets, all inserted at one stamp.
+  task automatic insert_age_pairs(int pairs, bit [15:0] first_port);
+    age_flows.delete();
+    age_sets.delete();
+    for (int p = 0; p < pairs; p++) begin
+      header_t first;
+      header_t second;
+      int set;
+      first = header_in_free_set(make_header(reference_vpc[p % 2], 32'hAC90_0001 + 32'(p),
+                                             reference_prefix(p % 2) | 32'd20, 8'd6, 16'd0, 16'd443, TCP_SYN,
+                                             1'(p % 2), 32'h9000_0000 + 32'(p)), first_port + 16'(500 * p));
+      set = model.fst_set(first);
+      second = header_in_set(make_header(reference_vpc[1 - p % 2], 32'hAC90_0101 + 32'(p),
+                                         reference_prefix(1 - p % 2) | 32'd21, 8'd6, 16'd0, 16'd80, TCP_SYN,
+                                         1'(1 - p % 2), 32'h9000_0100 + 32'(p)), set, first_port + 16'(500 * p));
+      insert_flow(first);
+      insert_flow(second);
+      expect_that(model.fst_find(flow_key(first), 8'(set)) == 0 && model.fst_find(flow_key(second), 8'(set)) == 1,
+                  $sformatf("bench: FST set %0d does not hold the pair in ways 0 and 1", set));
+      age_flows.push_back(first);
+      age_flows.push_back(second);
+      age_sets.push_back(set);
+    end
+  endtask
+
+  task automatic prepare_age_walkers();
+    age_walkers.delete();
+    for (int i = 0; i < 16; i++) begin
+      header_t header;
+      header = walker_header(60000 + i);
+      prepare_header(header);
+      age_walkers.push_back(header);
+    end
+  endtask
+
+  // Probes of the aging flows, with a walk of another flow after every two, back to back until
+  // feeding is cleared.
+  task automatic feed_age_probes(ref bit feeding);
+    for (int i = 0; feeding; i++) begin
+      header_t header;
+      int flow;
+      flow = -1;
+      if (i % 3 == 2)
+        header = age_walkers[(i / 3) % age_walkers.size()];
+      else begin
+        flow = random_below(age_flows.size());
+        header = age_probe(age_flows[flow]);
+      end
+      age_cookies.push_back(queue_header(header));
+      age_flow_of.push_back(flow);
+      while (send_queue.size() > 1 && feeding)
+        @(negedge clk);
+    end
+  endtask
+
+  // Outcomes of the probes of aging flows queued from index first up to index last.
+  function automatic void age_tally(int first, int last, output int hits, output int expired, output int misses);
+    hits = 0;
+    expired = 0;
+    misses = 0;
+    for (int i = first; i < last && i < age_cookies.size(); i++) begin
+      entry_t entry;
+      if (age_flow_of[i] < 0 || !received.exists(int'(age_cookies[i])))
+        continue;
+      entry = received[int'(age_cookies[i])];
+      if (entry.fst_hit)
+        hits++;
+      else if (entry.fst_expired)
+        expired++;
+      else
+        misses++;
+    end
+  endfunction
+
+  // A flow that missed has been swept, so no later probe of it may find it.
+  function automatic void check_age_order(string where);
+    bit gone[int];
+    for (int i = 0; i < age_cookies.size(); i++) begin
+      entry_t entry;
+      int flow;
+      flow = age_flow_of[i];
+      if (flow < 0 || !received.exists(int'(age_cookies[i])))
+        continue;
+      entry = received[int'(age_cookies[i])];
+      if (!entry.fst_hit && !entry.fst_expired)
+        gone[flow] = 1;
+      else if (gone.exists(flow))
+        fail($sformatf("%s: probe %h of flow %0d finds its way after an earlier probe missed it", where,
+                       age_cookies[i], flow));
+    end
+  endfunction
+
+  // Reads back the result rows of the pair sets and takes the ways that the sweep cleared into the
+  // model and its FST_SWEEPS count. Both ways of a pair share stamp and generation, so one sweep step
+  // clears both or neither.
+  task automatic take_sweep_clears(string where);
+    bit [255:0] data;
+    bit [255:0] mask;
+    bit [31:0] sweeps;
+    foreach (age_sets[i]) begin
+      int set;
+      set = age_sets[i];
+      table_read(TABLE_RESULT, set, data, 0);
+      for (int w = 0; w < 2; w++)
+        if (model.fst_result[set][32 * w + 31] && !data[32 * w + 31]) begin
+          model.fst_result[set][32 * w + 31] = 1'b0;
+          model.fst_half_known[w][set] = 0;
+          model.counters[CNT_SWEEPS]++;
+        end
+      mask = model.table_known_mask(TABLE_RESULT, set);
+      expect_that((data & mask) == (256'(model.fst_result[set]) & mask),
+                  $sformatf("%s: FST set %0d reads %h, expected %h", where, set, data[63:0], model.fst_result[set]));
+      expect_that(data[31] == data[63],
+                  $sformatf("%s: one way of FST set %0d was cleared alone (%h), both have one stamp", where, set,
+                            data[63:0]));
+    end
+    read_counter(CNT_SWEEPS, sweeps);
+    expect_that(64'(sweeps) == model.counters[CNT_SWEEPS],
+                $sformatf("%s: FST_SWEEPS reads %0d, the pair sets lost %0d ways", where, sweeps,
+                          model.counters[CNT_SWEEPS]));
+    model.counters[CNT_SWEEPS] = sweeps;
+  endtask
+
+  // Waits until FST_SWEEPS reaches the count of the model's sweep.
+  task automatic wait_sweeps(string where);
+    bit [31:0] sweeps;
+    int polls;
+    polls = 0;
+    read_counter(CNT_SWEEPS, sweeps);
+    while (64'(sweeps) != model.counters[CNT_SWEEPS] && polls < 100) begin
+      wait_cycles(50);
+      read_counter(CNT_SWEEPS, sweeps);
+      polls++;
+    end
+    expect_that(64'(sweeps) == model.counters[CNT_SWEEPS],
+                $sformatf("%s: FST_SWEEPS reads %0d, expected %0d", where, sweeps, model.counters[CNT_SWEEPS]));
+  endtask
+
+  task automatic read_back_sets(int sets[$]);
+    bit [255:0] data;
+    foreach (sets[i])
+      for (int t = TABLE_KEY0; t <= TABLE_RESULT; t++)
+        table_read(t, sets[i], data);
+  endtask
+
+  // CASE 1: AGING TURNED OFF AND ON AGAIN IN MID-TRAFFIC
+  // The entries grow older than the default timeout while AGE_TIMEOUT is 0 and hit throughout. The
+  // default written back expires them at once. Written 0 again before the sweep has reached every set,
+  // it lets the ways that are left hit again.
+  task automatic aging_in_traffic();
+    bit feeding;
+    int marks[5];
+    int hits;
+    int expired;
+    int misses;
+    bit [31:0] sweeps;
+    bit [7:0] insert_stamp;
+
+    bring_up();
+    setup_reference(2);
+    write_register(REG_AGE_TIMEOUT, 32'd16);
+    model.age_timeout = 8'd16;
+    enable(1);
+    insert_age_pairs(4, 16'd1000);
+    prepare_age_walkers();
+    insert_stamp = model.age_stamp;
+
+    feeding = 1;
+    fork
+      feed_age_probes(feeding);
+      begin
+        wait_cycles(200);
+        open_age_window(8'd0);
+        write_register(REG_AGE_TIMEOUT, 32'd0);
+        advance_stamp(600);
+        expect_that(8'(model.age_stamp - insert_stamp) > AGE_TIMEOUT_DEFAULT[7:0],
+                    "bench: case 1 entries are not older than the default timeout");
+        marks[0] = age_cookies.size();
+        wait_cycles(1500);
+        read_counter(CNT_SWEEPS, sweeps);
+        expect_that(sweeps == 0, $sformatf("case 1: %0d ways swept while AGE_TIMEOUT was 0", sweeps));
+        marks[1] = age_cookies.size();
+        wait_cycles(40);
+
+        sweep_may_clear = 1;
+        open_age_window(AGE_TIMEOUT_DEFAULT[7:0]);
+        write_register(REG_AGE_TIMEOUT, AGE_TIMEOUT_DEFAULT);
+        marks[2] = age_cookies.size();
+        wait_cycles(40);
+        marks[3] = age_cookies.size();
+        wait_cycles(250);
+        open_age_window(8'd0);
+        write_register(REG_AGE_TIMEOUT, 32'd0);
+        marks[4] = age_cookies.size();
+        wait_cycles(1500);
+        feeding = 0;
+      end
+    join
+    wait_drain();
+    take_sweep_clears("case 1");
+    sweep_may_clear = 0;
+
+    age_tally(marks[0], marks[1], hits, expired, misses);
+    expect_that(hits > 0 && expired == 0 && misses == 0,
+                $sformatf("case 1: with AGE_TIMEOUT 0 and entries %0d ticks old, %0d hits, %0d expired, %0d misses",
+                          8'(model.age_stamp - insert_stamp), hits, expired, misses));
+    age_tally(marks[2], marks[3], hits, expired, misses);
+    $display("case 1: after AGE_TIMEOUT %0d, %0d hits, %0d expired, %0d misses", AGE_TIMEOUT_DEFAULT, hits, expired,
+             misses);
+    expect_that(hits == 0 && expired > 0, "case 1: the entries are not expired at once by the default timeout");
+    age_tally(marks[4], age_cookies.size(), hits, expired, misses);
+    $display("case 1: after AGE_TIMEOUT 0 again, %0d hits, %0d expired, %0d misses, %0d of %0d ways left", hits,
+             expired, misses, model.fst_valid_ways(), age_flows.size());
+    expect_that(expired == 0 && hits > 0, "case 1: the ways left do not hit again with AGE_TIMEOUT 0");
+    check_age_order("case 1");
+
+    // aging stays off with every way the model now knows
+    feeding = 1;
+    fork
+      feed_age_probes(feeding);
+      begin
+        wait_cycles(600);
+        feeding = 0;
+      end
+    join
+    wait_drain();
+    check_counters("case 1 off");
+
+    // the default clears what is left
+    write_register(REG_AGE_TIMEOUT, AGE_TIMEOUT_DEFAULT);
+    model.age_timeout = AGE_TIMEOUT_DEFAULT[7:0];
+    void'(model.fst_sweep());
+    wait_sweeps("case 1 on");
+    foreach (age_sets[i])
+      expect_fst_empty_set(age_sets[i]);
+    check_counters("case 1 on");
+  endtask
+
+  // CASE 2: SWEEP WITH AGE_TIMEOUT 0
+  // Older-generation ways are cleared and ways of the current generation stay, whatever their age.
+  // An insert into a full set still replaces the older way.
+  task automatic aging_sweep();
+    header_t older[$];
+    header_t current[$];
+    header_t mixed[4];
+    header_t intruder;
+    int sets[$];
+    int intruder_set;
+    int hits;
+    bit [7:0] youngest;
+    bit [15:0] cookies[$];
+    bit [7:0] start_stamp;
+
+    bring_up();
+    setup_reference(2);
+    write_register(REG_AGE_TIMEOUT, 32'd0);
+    model.age_timeout = 8'd0;
+    enable(1);
+    start_stamp = model.age_stamp;
+
+    // generation 0: two full sets and one set with way 0 alone
+    for (int k = 0; k < 3; k++) begin
+      header_t first;
+      first = header_in_free_set(make_header(reference_vpc[k % 2], 32'hACA0_0001 + 32'(k),
+                                             reference_prefix(k % 2) | 32'd30, 8'd6, 16'd0, 16'd443, TCP_SYN,
+                                             1'(k % 2), 32'hA000_0000 + 32'(k)), 16'(2000 + 700 * k));
+      insert_flow(first);
+      older.push_back(first);
+      sets.push_back(model.fst_set(first));
+      if (k < 2) begin
+        header_t second;
+        second = header_in_set(make_header(reference_vpc[1 - k % 2], 32'hACA0_0101 + 32'(k),
+                                           reference_prefix(1 - k % 2) | 32'd31, 8'd6, 16'd0, 16'd22, TCP_SYN,
+                                           1'(1 - k % 2), 32'hA000_0100 + 32'(k)), model.fst_set(first),
+                               16'(2000 + 700 * k));
+        insert_flow(second);
+        older.push_back(second);
+      end
+    end
+    advance_stamp(320);
+
+    // the bump leaves generation 0 older, and the sweep clears it
+    generation_bump();
+    void'(model.fst_sweep());
+    wait_sweeps("case 2 bump");
+
+    // generation 1: a full set with two stamps, a set with way 0 alone and a full set with one stamp
+    for (int k = 0; k < 3; k++) begin
+      header_t first;
+      first = header_in_free_set(make_header(reference_vpc[k % 2], 32'hACA1_0001 + 32'(k),
+                                             reference_prefix(k % 2) | 32'd32, 8'd6, 16'd0, 16'd443, TCP_SYN,
+                                             1'(k % 2), 32'hA100_0000 + 32'(k)), 16'(9000 + 700 * k));
+      insert_flow(first);
+      current.push_back(first);
+      sets.push_back(model.fst_set(first));
+      if (k == 0)
+        advance_stamp(40);
+      if (k != 1) begin
+        header_t second;
+        second = header_in_set(make_header(reference_vpc[1 - k % 2], 32'hACA1_0101 + 32'(k),
+                                           reference_prefix(1 - k % 2) | 32'd33, 8'd6, 16'd0, 16'd22, TCP_SYN,
+                                           1'(1 - k % 2), 32'hA100_0100 + 32'(k)), model.fst_set(first),
+                               16'(9000 + 700 * k));
+        insert_flow(second);
+        current.push_back(second);
+      end
+    end
+
+    // two sets written by TABLE_CMD with one way of each generation, older in way 0 and in way 1
+    for (int m = 0; m < 2; m++) begin
+      bit [63:0] row;
+      bit [7:0] stamp;
+      int set;
+      mixed[2 * m] = header_in_free_set(make_header(reference_vpc[0], 32'hACA2_0001 + 32'(m),
+                                                    reference_prefix(0) | 32'd34, 8'd6, 16'd0, 16'd443, TCP_SYN,
+                                                    1'b0, 32'hA200_0000 + 32'(m)), 16'(16000 + 700 * m));
+      set = model.fst_set(mixed[2 * m]);
+      mixed[2 * m + 1] = header_in_set(make_header(reference_vpc[1], 32'hACA2_0101 + 32'(m),
+                                                   reference_prefix(1) | 32'd35, 8'd6, 16'd0, 16'd22, TCP_SYN,
+                                                   1'b1, 32'hA200_0100 + 32'(m)), set, 16'(16000 + 700 * m));
+      stamp = model.age_stamp - 8'd60;
+      for (int w = 0; w < 2; w++) begin
+        bit current_way;
+        current_way = w != m;
+        table_write(TABLE_KEY0 + w, set, 256'(flow_key(mixed[2 * m + w])));
+        row[32 * w +: 32] = fst_half(1, mixed[2 * m + w].direction, stamp,
+                                     current_way ? model.generation : model.generation - 8'd1,
+                                     model.fst_result[model.fst_set(current[2])][10:0]);
+      end
+      table_write(TABLE_RESULT, set, 256'(row));
+      sets.push_back(set);
+    end
+
+    // every way of the current generation grows older than the default timeout
+    advance_stamp(520);
+    youngest = 255;
+    foreach (current[i]) begin
+      int set;
+      int way;
+      set = model.fst_set(current[i]);
+      way = model.fst_find(flow_key(current[i]), 8'(set));
+      if (8'(model.age_stamp - model.fst_result[set][32 * way + 22 +: 8]) < youngest)
+        youngest = 8'(model.age_stamp - model.fst_result[set][32 * way + 22 +: 8]);
+    end
+    $display("case 2: ways of the current generation %0d ticks old or more", youngest);
+    expect_that(youngest > AGE_TIMEOUT_DEFAULT[7:0], "bench: case 2 entry not older than the default timeout");
+    void'(model.fst_sweep());
+    wait_sweeps("case 2 older generation");
+    wait_cycles(1500);
+    check_counters("case 2 after the sweep");
+    read_back_sets(sets);
+
+    // the current generation hits, the older one misses
+    foreach (current[i])
+      cookies.push_back(queue_header(age_probe(current[i])));
+    foreach (mixed[i])
+      cookies.push_back(queue_header(age_probe(mixed[i])));
+    foreach (older[i])
+      cookies.push_back(queue_header(age_probe(older[i])));
+    wait_drain();
+    hits = 0;
+    foreach (cookies[i])
+      if (received.exists(int'(cookies[i])) && received[int'(cookies[i])].fst_hit)
+        hits++;
+    expect_that(hits == current.size() + 2,
+                $sformatf("case 2: %0d probes hit with AGE_TIMEOUT 0, expected %0d", hits, current.size() + 2));
+
+    // an insert into the full set with two stamps replaces its older way
+    intruder = header_in_set(make_header(reference_vpc[1], 32'hACA3_0001, reference_prefix(1) | 32'd36, 8'd6,
+                                         16'd0, 16'd443, TCP_SYN, 1'b1, 32'hA300_0000),
+                             model.fst_set(current[0]), 16'd23000);
+    intruder_set = model.fst_set(intruder);
+    insert_flow(intruder);
+    expect_that(model.fst_find(flow_key(intruder), 8'(intruder_set)) == 0 &&
+                model.fst_find(flow_key(current[1]), 8'(intruder_set)) == 1,
+                "bench: case 2 insert does not replace the older way");
+    check_counters("case 2 insert");
+    cookies.delete();
+    cookies.push_back(queue_header(age_probe(current[0])));
+    cookies.push_back(queue_header(age_probe(current[1])));
+    cookies.push_back(queue_header(age_probe(intruder)));
+    wait_drain();
+
+    // a nonzero value clears every old way, and the new entry stays
+    write_register(REG_AGE_TIMEOUT, AGE_TIMEOUT_DEFAULT);
+    model.age_timeout = AGE_TIMEOUT_DEFAULT[7:0];
+    void'(model.fst_sweep());
+    wait_sweeps("case 2 aging on");
+    read_back_sets(sets);
+    expect_that(model.fst_valid_ways() == 1, "bench: case 2 leaves other ways than the new entry");
+    check_counters("case 2 aging on");
+    expect_that(8'(model.age_stamp - start_stamp) < 8'd250, "bench: case 2 age stamp wrapped");
+  endtask
+
+  // CASE 3: AGE_TIMEOUT WRITTEN WHILE PROBES ARE IN FLIGHT
+  // Entries about 40 ticks old meet AGE_TIMEOUT going from 0 to 16 and back to 0 at eight offsets from the
+  // start of the probes. Each probe takes the old or the new value, and the scoreboard holds every
+  // header taken from the edge at which bvalid rises to the new one.
+  task automatic aging_write_in_flight();
+    bit feeding;
+    int expired_total;
+    int hits_after;
+    bit [7:0] insert_stamp;
+
+    bring_up();
+    setup_reference(2);
+    enable(1);
+    insert_age_pairs(6, 16'd20000);
+    prepare_age_walkers();
+    insert_stamp = model.age_stamp;
+    write_register(REG_AGE_TIMEOUT, 32'd0);
+    model.age_timeout = 8'd0;
+    advance_stamp(160);
+    $display("case 3: entries %0d ticks old", 8'(model.age_stamp - insert_stamp));
+    expect_that(8'(model.age_stamp - insert_stamp) >= 8'd16, "bench: case 3 entries are younger than 16 ticks");
+
+    // several sweep passes with aging off leave every way
+    wait_cycles(800);
+    read_back_sets(age_sets);
+
+    expired_total = 0;
+    hits_after = 0;
+    for (int offset = 0; offset < 8; offset++) begin
+      int marks[2];
+      int hits;
+      int expired;
+      int misses;
+      feeding = 1;
+      fork
+        feed_age_probes(feeding);
+        begin
+          marks[0] = age_cookies.size();
+          wait_cycles(20 + offset);
+          sweep_may_clear = 1;
+          open_age_window(8'd16);
+          write_register(REG_AGE_TIMEOUT, 32'd16);
+          wait_cycles(offset % 3);
+          open_age_window(8'd0);
+          write_register(REG_AGE_TIMEOUT, 32'd0);
+          marks[1] = age_cookies.size();
+          wait_cycles(60);
+          feeding = 0;
+        end
+      join
+      wait_drain();
+      take_sweep_clears($sformatf("case 3 offset %0d", offset));
+      sweep_may_clear = 0;
+      age_tally(marks[0], marks[1], hits, expired, misses);
+      expired_total += expired;
+      age_tally(marks[1], age_cookies.size(), hits, expired, misses);
+      hits_after += hits;
+    end
+    $display("case 3: %0d probes expired around the writes, %0d hits after them, %0d of %0d ways left", expired_total,
+             hits_after, model.fst_valid_ways(), age_flows.size());
+    expect_that(expired_total > 0, "case 3: no probe took AGE_TIMEOUT 16");
+    expect_that(hits_after > 0, "case 3: no probe hit after AGE_TIMEOUT returned to 0");
+    check_age_order("case 3");
+    check_counters("case 3");
   endtask
