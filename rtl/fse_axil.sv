@@ -80,7 +80,7 @@ module fse_axil #(
   localparam logic [13:0] WORD_COUNTER0        = 14'h040;
   localparam logic [13:0] WORD_COUNTER12       = 14'h04C;
 
-  localparam logic [31:0] ID_VALUE          = 32'h46530001;
+  localparam logic [31:0] ID_VALUE          = 32'h46530002;
   localparam logic [31:0] AGE_TICK_RESET    = 32'h32A9F87F;
   localparam logic [7:0]  AGE_TIMEOUT_RESET = 8'h78;
 

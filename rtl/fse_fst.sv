@@ -444,7 +444,7 @@ module fse_fst (
     assign way_generation[w] = read_result[32*w+21 -: 8];
     assign way_age[w]        = age_stamp - way_stamp[w];
     assign way_match[w]      = way_valid[w] && read_key[w] == s2_key;
-    assign way_expired[w]    = way_age[w] >= age_timeout;
+    assign way_expired[w]    = age_timeout != 8'd0 && way_age[w] >= age_timeout;
     assign way_captured[w]   = way_generation[w] == s2_generation;
     assign way_current[w]    = way_generation[w] == generation;
   end
