@@ -4,7 +4,7 @@ cd "$(dirname "$0")/.."
 
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 KIT_VERILOG=$FLOW_HOME/platforms/asap7/verilog
-WORK=build/xcheck
+WORK=${XCHECK_WORK:-build/xcheck}
 ORDERS=(core_first axil_first together)
 passed=0
 failed=0
@@ -25,11 +25,14 @@ give_up() {
 
 # --skip-reset runs the same simulations without any reset, which must fail
 plusargs=()
-case "${1:-}" in
-  "") ;;
-  --skip-reset) plusargs+=(+skip_reset) ;;
-  *) give_up "unknown option $1" ;;
-esac
+netlist=""
+while [ $# -gt 0 ]; do
+  case $1 in
+    --skip-reset) plusargs+=(+skip_reset); shift ;;
+    --netlist) [ $# -ge 2 ] || give_up "--netlist needs a file"; netlist=$2; shift 2 ;;
+    *) give_up "unknown option $1" ;;
+  esac
+done
 
 # TOOLS
 command -v iverilog >/dev/null || give_up "iverilog is not installed"
@@ -39,22 +42,68 @@ command -v vvp >/dev/null || give_up "vvp is not installed"
 version=$(iverilog -V 2>/dev/null | sed -n 's/^Icarus Verilog version \([0-9]*\).*/\1/p')
 [ -n "$version" ] && [ "$version" -ge 13 ] || give_up "Icarus Verilog 13 or later is needed, found '${version:-none}'"
 
-# MODELS
+# MACRO MODELS
 # The kit's fakeram models hold an edge-sensitive timing path that Icarus cannot parse, so each
 # run uses a copy without the specify block.
+[ -z "$netlist" ] || WORK=$WORK/netlist
 mkdir -p "$WORK" || give_up "cannot create $WORK"
 for model in fakeram_256x64 fakeram_256x128; do
   [ -f "$KIT_VERILOG/$model.v" ] || give_up "$KIT_VERILOG/$model.v is missing"
   sed '/^ *specify/,/^ *endspecify/d' "$KIT_VERILOG/$model.v" > "$WORK/$model.v"
   grep -q specify "$WORK/$model.v" && give_up "the specify block of $model.v was not removed"
 done
-cell_models=$KIT_VERILOG/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-[ -f "$cell_models" ] || give_up "$cell_models is missing"
+sources=(tests/xcheck_tb.sv tests/xcheck_icg.v model/fakeram7_64x256.sv "$WORK/fakeram_256x64.v"
+  "$WORK/fakeram_256x128.v")
+defines=()
+
+# RTL
+if [ -z "$netlist" ]; then
+  cell_models=$KIT_VERILOG/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+  [ -f "$cell_models" ] || give_up "$cell_models is missing"
+  sources+=(rtl/*.sv "$cell_models")
+fi
+
+# NETLIST
+# The kit models RVT cells only. The LVT models are a copy under the _L names, without the
+# primitives that the RVT text already defines and without the clock gate that tests/xcheck_icg.v
+# maps. Only the combinational models lose their specify blocks, because the timing checks of the
+# sequential ones drive the delayed pins (delayed_CLK, delayed_D) that their function reads.
+# Every flop output gets 10 ps of delay, because the clock tree has no delay here and a flop late
+# on it could otherwise sample data launched by the same edge.
+if [ -n "$netlist" ]; then
+  [ -f "$netlist" ] || give_up "$netlist is missing"
+  grep -q '^module sopris_fse ' "$netlist" || give_up "$netlist holds no module sopris_fse"
+  cells=$WORK/cells_rvt.v
+  : > "$cells"
+  for group in SIMPLE INVBUF AO OA SEQ; do
+    file=$(ls "$KIT_VERILOG"/stdcell/asap7sc7p5t_${group}_RVT_TT_*.v 2>/dev/null | head -1)
+    [ -n "$file" ] || give_up "no $group cell models in $KIT_VERILOG/stdcell"
+    if [ "$group" = SEQ ]; then
+      sed -E 's/^(\s*)buf \((QN?), (int_fwire_IQN?)\);/\1buf #0.01 (\2, \3);/' "$file" >> "$cells"
+    else
+      sed '/^\s*specify/,/^\s*endspecify/d' "$file" >> "$cells"
+    fi
+  done
+  [ -f "$KIT_VERILOG/stdcell/empty.v" ] || give_up "$KIT_VERILOG/stdcell/empty.v is missing"
+  cat "$KIT_VERILOG/stdcell/empty.v" >> "$cells"
+  grep -q 'buf #0.01 (QN, int_fwire_IQN)' "$cells" || give_up "no flop output found to delay in the kit's sequential models"
+  sed -e '/^primitive/,/^endprimitive/d' -e '/^module ICGx2_ASAP7_75t_R /,/^endmodule/d' \
+    -e 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' "$cells" > "$WORK/cells_lvt.v"
+
+  # Every cell of the netlist needs a model
+  awk '/^[ \t]*[A-Za-z][A-Za-z0-9_]*_ASAP7_75t_[LR][ \t]/ { print $1 }' "$netlist" | sort -u > "$WORK/cells_used.txt"
+  [ -s "$WORK/cells_used.txt" ] || give_up "$netlist instantiates no cell of the kit"
+  cat "$cells" "$WORK/cells_lvt.v" tests/xcheck_icg.v | sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' \
+    | sort -u > "$WORK/cells_modelled.txt"
+  missing=$(comm -23 "$WORK/cells_used.txt" "$WORK/cells_modelled.txt")
+  [ -z "$missing" ] || give_up "no model for $(echo $missing)"
+
+  sources+=("$netlist" "$cells" "$WORK/cells_lvt.v")
+  defines+=(-DXCHECK_NETLIST)
+fi
 
 # BUILD
-iverilog -g2012 -s xcheck_tb -o "$WORK/xcheck.vvp" \
-  tests/xcheck_tb.sv tests/xcheck_icg.v rtl/*.sv model/fakeram7_64x256.sv \
-  "$WORK/fakeram_256x64.v" "$WORK/fakeram_256x128.v" "$cell_models" > "$WORK/compile.log" 2>&1
+iverilog -g2012 -s xcheck_tb "${defines[@]}" -o "$WORK/xcheck.vvp" "${sources[@]}" > "$WORK/compile.log" 2>&1
 if [ $? -ne 0 ]; then
   grep -v "sorry" "$WORK/compile.log" | head -20
   give_up "the simulation does not compile, see $WORK/compile.log"

@@ -186,24 +186,31 @@ module xcheck_tb;
   // MACRO CONTENT
   // Every macro row starts from a binary pattern, as it does in silicon. The kit's model writes the
   // OR of the new and the old row, so its unknown power-up content would otherwise survive the FST
-  // clear and reach the counters through the sweep.
+  // clear and reach the counters through the sweep. The final netlist is flat, so there the path of
+  // a macro is one escaped instance name.
+`ifdef XCHECK_NETLIST
+  `define MEMORY(path) dut.\``path .mem
+`else
+  `define MEMORY(path) dut.path.mem
+`endif
+
   initial begin
     for (int r = 0; r < 256; r++) begin
-      dut.u_bucket.g_group[0].u_ram.u_macro.mem[r] = {$urandom, $urandom};
-      dut.u_bucket.g_group[1].u_ram.u_macro.mem[r] = {$urandom, $urandom};
-      dut.u_bucket.g_group[2].u_ram.u_macro.mem[r] = {$urandom, $urandom};
-      dut.u_bucket.g_group[3].u_ram.u_macro.mem[r] = {$urandom, $urandom};
-      dut.u_trie.u_bank0.u_macro.mem[r] = {$urandom, $urandom, $urandom, $urandom};
-      dut.u_trie.u_bank1.u_macro.mem[r] = {$urandom, $urandom, $urandom, $urandom};
-      dut.u_fst.u_key_ram0.u_macro.mem[r] = {$urandom, $urandom, $urandom, $urandom};
-      dut.u_fst.u_key_ram1.u_macro.mem[r] = {$urandom, $urandom, $urandom, $urandom};
-      dut.u_fst.u_result_ram.u_macro.mem[r] = {$urandom, $urandom};
+      `MEMORY(u_bucket.g_group[0].u_ram.u_macro)[r] = {$urandom, $urandom};
+      `MEMORY(u_bucket.g_group[1].u_ram.u_macro)[r] = {$urandom, $urandom};
+      `MEMORY(u_bucket.g_group[2].u_ram.u_macro)[r] = {$urandom, $urandom};
+      `MEMORY(u_bucket.g_group[3].u_ram.u_macro)[r] = {$urandom, $urandom};
+      `MEMORY(u_trie.u_bank0.u_macro)[r] = {$urandom, $urandom, $urandom, $urandom};
+      `MEMORY(u_trie.u_bank1.u_macro)[r] = {$urandom, $urandom, $urandom, $urandom};
+      `MEMORY(u_fst.u_key_ram0.u_macro)[r] = {$urandom, $urandom, $urandom, $urandom};
+      `MEMORY(u_fst.u_key_ram1.u_macro)[r] = {$urandom, $urandom, $urandom, $urandom};
+      `MEMORY(u_fst.u_result_ram.u_macro)[r] = {$urandom, $urandom};
     end
     for (int r = 0; r < 64; r++) begin
-      dut.u_rule.u_acl_ram.u_macro.mem[r] = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom,
+      `MEMORY(u_rule.u_acl_ram.u_macro)[r] = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom,
+                                              $urandom, $urandom};
+      `MEMORY(u_rule.u_sg_ram.u_macro)[r] = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom,
                                              $urandom, $urandom};
-      dut.u_rule.u_sg_ram.u_macro.mem[r] = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom,
-                                            $urandom, $urandom};
     end
   end
 
