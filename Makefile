@@ -20,7 +20,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/1_synth.v
 SYNTH_DB := $(SYNTH_DIR)/1_synth.odb
 
 .PHONY: platform synth synth-report synth-timing check-slvt check-slvt-selftest floorplan pdn place picture-final \
-  check-floorplan check-place check-place-selftest check-spares check-spares-final check-spares-selftest check-floorplan-selftest picture worst-paths signoff-early signoff-function signoff ci scan-shift scan-shift-selftest xcheck
+  check-floorplan check-place check-place-selftest check-spares check-spares-final check-spares-selftest check-floorplan-selftest picture worst-paths signoff-early signoff-function signoff ci scan-shift scan-shift-selftest xcheck xcheck-final
 
 define newline
 
@@ -109,7 +109,7 @@ SPARES_DB ?= $(DESIGN_BUILD)/3_place.odb
 check-spares: place
 	$(FRONT_ENV) FSE_CHECK_DB=$(SPARES_DB) $(OPENROAD) scripts/check_spares.tcl
 
-check-spares-final: eco
+check-spares-final: final
 	$(FRONT_ENV) FSE_CHECK_DB=$(DESIGN_BUILD)/6_final.odb $(OPENROAD) scripts/check_spares.tcl
 
 # The spare check must fail on a copy with the clusters around the core centre removed, on one with
@@ -169,6 +169,67 @@ base:
 	ln -sfn ../build $(BASE_SRC)/build
 	$(MAKE) --no-print-directory -C $(BASE_SRC) $(BASE_TARGETS) ROUTE_THREADS=10
 
+# RELEASE 1.2
+# A metal-only change of the base's final database with spare cells (doc/metal_eco.rst). The nets
+# are found by function in the base's netlist, and the patched netlist is simulated beside the one
+# synthesised from rtl/. make release-1.2 builds the base, the change, the views and the sign-off.
+METAL_ECO_DIR := $(DESIGN_BUILD)/metal_eco
+BASE_STAMP := build/base/build/stamps/eco.sha
+
+.PHONY: metal-eco metal-eco-check metal-eco-check-selftest metal-eco-timing release-1.2
+
+metal-eco: base synth
+	@mkdir -p $(METAL_ECO_DIR) $(LOGS)
+	$(STAGE) metal-eco-points -i $(BASE_STAMP) -i eco/find_points.py -i eco/netlist_sim.py \
+	  -o $(METAL_ECO_DIR)/points.tcl -- \
+	  python3 eco/find_points.py $(BASE_BUILD)/6_final.v $(PLATFORM_DIR) $(METAL_ECO_DIR)/points.tcl
+	rm -f build/stamps/eco.sha
+	$(STAGE) metal-eco -i $(BASE_STAMP) -i build/stamps/metal-eco-points.sha -i eco/metal_eco.tcl \
+	  -i flow/corners.tcl -i flow/summary.tcl -i $(FUNC_SDC) \
+	  -o $(DESIGN_BUILD)/6_final.odb -o $(DESIGN_BUILD)/6_final.def -o $(DESIGN_BUILD)/6_final.v -- \
+	  env FSE_PLATFORM_DIR=$(PLATFORM_DIR) FSE_OUT=$(DESIGN_BUILD) FSE_SDC=$(CURDIR)/$(FUNC_SDC) \
+	  ASAP7_USE_VT="LVT RVT" FSE_BASE_DB=$(BASE_BUILD)/6_final.odb FSE_POINTS=$(METAL_ECO_DIR)/points.tcl \
+	  openroad -threads $(ROUTE_THREADS) -no_init -no_splash -exit -log $(LOGS)/6_metal_eco.log eco/metal_eco.tcl
+
+metal-eco-check: metal-eco
+	$(STAGE) metal-eco-check -i build/stamps/metal-eco.sha -i build/stamps/synth.sha -i eco/check_patch.py \
+	  -i eco/netlist_sim.py -o $(METAL_ECO_DIR)/check_patch.txt -- \
+	  python3 eco/check_patch.py $(DESIGN_BUILD)/6_final.v $(SYNTH_NETLIST) $(PLATFORM_DIR) \
+	  $(METAL_ECO_DIR)/check_patch.txt
+
+# The simulation must fail (status 1) on the base's own netlist, which lacks the change, and with
+# status 2 on a netlist that does not exist.
+metal-eco-check-selftest: base synth
+	@mkdir -p $(METAL_ECO_DIR)
+	status=0; python3 eco/check_patch.py $(BASE_BUILD)/6_final.v $(SYNTH_NETLIST) $(PLATFORM_DIR) \
+	  $(METAL_ECO_DIR)/check_base.txt || status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "metal-eco-check-selftest: base netlist gave status $$status, expected 1"; exit 1; fi
+	status=0; python3 eco/check_patch.py $(METAL_ECO_DIR)/missing.v $(SYNTH_NETLIST) $(PLATFORM_DIR) \
+	  $(METAL_ECO_DIR)/check_missing.txt || status=$$?; \
+	  if [ $$status -ne 2 ]; then echo "metal-eco-check-selftest: missing netlist gave status $$status, expected 2"; exit 1; fi
+	@echo "metal-eco-check-selftest: PASS"
+
+# Before and after, one corner a session: the ECO database's session at SS writes the changed
+# endpoints, and the base's sessions read them.
+metal-eco-timing: final
+	@mkdir -p $(METAL_ECO_DIR)
+	$(foreach corner,$(CORNERS),$(foreach side,eco base,env FSE_PLATFORM_DIR=$(PLATFORM_DIR) \
+	  ASAP7_USE_VT="LVT RVT" FSE_SDC=$(CURDIR)/$(FUNC_SDC) FSE_CORNER=$(corner) \
+	  FSE_DB=$(if $(filter eco,$(side)),$(DESIGN_BUILD),$(BASE_BUILD))/6_final.odb \
+	  FSE_SPEF=$(if $(filter eco,$(side)),$(DESIGN_BUILD),$(BASE_BUILD))/6_final.spef \
+	  FSE_ENDPOINTS=$(METAL_ECO_DIR)/endpoints.txt $(if $(filter WC-eco,$(corner)-$(side)),FSE_WRITE_ENDPOINTS=1) \
+	  FSE_REPORT=$(METAL_ECO_DIR)/timing_$(side)_$(corner).txt \
+	  openroad -threads $(THREADS) -no_init -no_splash -exit eco/timing.tcl$(newline)))
+
+release-1.2:
+	status=0; \
+	  $(MAKE) --no-print-directory metal-eco-check metal-eco-check-selftest FINAL_STAGE=metal-eco \
+	    ROUTE_THREADS=10 || status=1; \
+	  $(MAKE) --no-print-directory signoff FINAL_STAGE=metal-eco ROUTE_THREADS=10 || status=1; \
+	  $(MAKE) --no-print-directory metal-eco-timing views-compare views-compare-top FINAL_STAGE=metal-eco \
+	    ROUTE_THREADS=10 || status=1; \
+	  exit $$status
+
 # SIGN-OFF
 SIGNOFF_CONFIG := signoff/sopris_fse.toml
 SIGNOFF_OUT := $(BUILD)/signoff
@@ -181,8 +242,11 @@ signoff-function:
 
 # SCAN SHIFT
 # Shifts a random sequence through all 16 chains of the final netlist.
-scan-shift: eco
-	bash scripts/scan_shift.sh $(DESIGN_BUILD)/6_final.odb --chains $(DESIGN_BUILD)/scan_chains.txt
+# A metal-only release keeps the base's chains.
+SCAN_CHAINS = $(if $(filter metal-eco,$(FINAL_STAGE)),$(BASE_BUILD),$(DESIGN_BUILD))/scan_chains.txt
+
+scan-shift: final
+	bash scripts/scan_shift.sh $(DESIGN_BUILD)/6_final.odb --chains $(SCAN_CHAINS)
 
 # The shift check must fail on a copy with one chain cut, one shortened and two swapped.
 scan-shift-selftest: place
@@ -195,14 +259,20 @@ scan-shift-selftest: place
 xcheck:
 	bash scripts/xcheck.sh
 
+# The same check on the final netlist, which has the metal-only change in a metal-only release.
+xcheck-final: final
+	bash scripts/xcheck.sh --netlist $(DESIGN_BUILD)/6_final.v
+
 # Every check runs even when an earlier one fails, and the target fails if any of them did.
+# A metal-only release has no tree stage of its own: the base's is checked by make base.
 signoff: gds views
 	status=0; \
-	  $(MAKE) --no-print-directory check-clock-tree-cts || status=1; \
+	  $(if $(filter eco,$(FINAL_STAGE)),$(MAKE) --no-print-directory check-clock-tree-cts || status=1;) \
 	  $(MAKE) --no-print-directory check-clock-tree-route || status=1; \
 	  $(MAKE) --no-print-directory check-spares-final || status=1; \
 	  $(MAKE) --no-print-directory scan-shift || status=1; \
 	  $(MAKE) --no-print-directory xcheck || status=1; \
+	  $(MAKE) --no-print-directory xcheck-final || status=1; \
 	  signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT)/full || status=1; \
 	  exit $$status
 

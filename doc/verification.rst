@@ -59,7 +59,27 @@ Runs
    * - ``backpressure``
      - ``flow_ready`` low until every context is finished, then random
    * - ``random`` (seeds 1 to 3)
-     - Random mixes of all header kinds with table updates and bumps between bursts
+     - Random mixes of all header kinds with table updates and bumps between bursts. The three seeds
+       run one after another in one run (``+seeds=3``), each from a reset of both domains, because
+       the sign-off tool takes at most 12 runs
+   * - ``aging``
+     - AGE_TIMEOUT of 0, in three cases (``+case=N`` for one). The flows are TCP flows in both ways of
+       their sets, inserted by a SYN and probed with SYN and ACK, which neither inserts nor deletes, with
+       walks of other flows between the probes. Case 1: the value goes from 16 to 0 in mid-traffic and the
+       entries grow to 152 ticks, older than the default, and still hit, with FST_SWEEPS at 0. The default
+       written back expires them for every probe taken after the write, and 0 written again 250 cycles
+       later lets the ways that the sweep has not reached hit again. Case 2: with the value at 0 the sweep
+       clears only ways of the older generation, in whole sets and in sets written by TABLE_CMD with one
+       way of each generation, checked by FST_SWEEPS and by TABLE_CMD reads of every row. The current
+       ways, 132 ticks old or more, hit. An insert into a full set replaces the older way, and the default
+       then clears every old way. Case 3: entries 42 ticks old meet writes of 16 and back to 0 at eight
+       offsets from the start of the probes. Each probe must match the old or the new value, every header
+       taken from the ``clk`` edge at which ``bvalid`` rises (one edge before the bench sees ``bvalid``
+       high) must match the new one, and a set whose two ways share a stamp must lose both or neither
+   * - ``id``
+     - ID reads 0x46530002 (block 0x4653, revision 2) at every alias of its address and after each reset
+       alone. Writes with every strobe pattern get SLVERR and change neither ID nor CONTROL, AGE_TIMEOUT
+       and TABLE_ADDR
 
 Every run also checks the stream and AXI4-Lite handshake rules, ``hdr_ready`` and ``flow_valid`` during
 resets, and that the AXI4-Lite outputs change only on ``axil_clk`` edges. From the first edge that samples
@@ -281,6 +301,36 @@ Own checks
 ----------
 
 - ``scripts/xcheck.sh``: four-state simulation in Icarus Verilog, no control output unknown after
-  reset in each release order. It fails with ``--skip-reset``.
+  reset in each release order. It runs on ``rtl/`` (``make xcheck``) or, with ``--netlist``, on a
+  netlist (``make xcheck-final`` on ``6_final.v``), and fails with ``--skip-reset`` on either.
 - ``scripts/scan_shift.sh``: shifts random data through all 16 chains of a netlist and checks each
   chain's length and polarity. It fails on the copy made by ``tests/cases/scan_broken_chains.tcl``.
+
+The netlist run of ``xcheck.sh`` uses the kit's RVT cell models and an LVT copy of them under the
+``_L`` names, with the same macro and clock-gate models as the RTL run. The testbench holds
+``scan_en`` and ``scan_mode`` low, so every scan flop takes D. Each flop output is delayed by 10 ps,
+because the clock tree has no delay in this simulation. The sequential models keep their specify
+blocks, since their timing checks drive the delayed pins that the flop function reads. With those
+blocks removed every flop stays unknown and the run fails.
+
+We ran the check on the release 1.2 RTL and on release 1.1's final netlist (run 13):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Orders passed
+     - With ``--skip-reset``
+     - Time (three orders)
+   * - ``rtl/``
+     - 3 of 3
+     - 0 of 3
+     - 2 s, 6 s with ``--skip-reset``
+   * - Release 1.1 ``6_final.v`` (run 13)
+     - 3 of 3
+     - 0 of 3
+     - 78 to 89 s, 596 s with ``--skip-reset``
+
+Every order ends at the same simulated time on the netlist as on the RTL (798.5 ns for ``together``,
+805.6 ns for the others). Without a reset the AXI4-Lite reads are never answered, so that run
+simulates 3.5 us and takes longer. Release 1.2's final netlist has not been checked yet.

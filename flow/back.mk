@@ -37,22 +37,27 @@ route: cts
 	  env FSE_PLATFORM_DIR=$(PLATFORM_DIR) FSE_DB=$(DESIGN_BUILD)/5_route.odb FSE_SPEF=$(DESIGN_BUILD)/5_route.spef \
 	  $(BACK_OPENROAD) -log $(BACK_LOGS)/5_route_spef.log flow/extract.tcl
 
-# The ECO round copies the routed database when extracted timing shows no violation.
+# The ECO round copies the routed database when extracted timing shows no violation. It and the
+# metal-only ECO of a release (FINAL_STAGE=metal-eco) write the same final database, so each
+# removes the other's stamp.
+FINAL_STAGE ?= eco
+
 eco: route
+	rm -f build/stamps/metal-eco.sha
 	$(STAGE) eco -i build/stamps/route-spef.sha -i flow/eco.tcl -i flow/clock_trim.tcl -i flow/fill.tcl $(BACK_COMMON) \
 	  -o $(DESIGN_BUILD)/6_final.odb -o $(DESIGN_BUILD)/6_final.def -o $(DESIGN_BUILD)/6_final.v -- \
 	  $(BACK_ENV) FSE_SPEF=$(DESIGN_BUILD)/5_route.spef FSE_ECO_ROUND=$(ECO_ROUND) \
 	  openroad -threads $(ROUTE_THREADS) -no_init -no_splash -exit -log $(BACK_LOGS)/6_eco.log flow/eco.tcl
-	$(STAGE) final-spef -i build/stamps/eco.sha -i flow/extract.tcl \
+
+final: $(FINAL_STAGE)
+	$(STAGE) final-spef -i build/stamps/$(FINAL_STAGE).sha -i flow/extract.tcl \
 	  -o $(DESIGN_BUILD)/6_final.spef -- \
 	  env FSE_PLATFORM_DIR=$(PLATFORM_DIR) FSE_DB=$(DESIGN_BUILD)/6_final.odb FSE_SPEF=$(DESIGN_BUILD)/6_final.spef \
 	  $(BACK_OPENROAD) -log $(BACK_LOGS)/6_final_spef.log flow/extract.tcl
 	$(MAKE) --no-print-directory check-slvt SLVT_INPUTS="$(DESIGN_BUILD)/6_final.odb $(DESIGN_BUILD)/6_final.v"
 
-final: eco
-
-gds: eco
-	$(STAGE) gds -i build/stamps/eco.sha -i scripts/gds.py \
+gds: final
+	$(STAGE) gds -i build/stamps/$(FINAL_STAGE).sha -i scripts/gds.py \
 	  -o $(DESIGN_BUILD)/6_final.gds -- \
 	  $(PYTHON_EXE) scripts/gds.py --def $(DESIGN_BUILD)/6_final.def --gds $(DESIGN_BUILD)/6_final.gds \
 	  --platform $(PLATFORM_DIR) --flow-home $(FLOW_HOME)
@@ -68,7 +73,7 @@ VIEWS_MODEL = $(STAGE) views-$(1)$(if $(filter shift,$(2)),-shift) -i build/stam
   $(BACK_ENV) FSE_VIEWS=$(VIEWS_DIR) FSE_CORNER=$(1) FSE_MODE=$(2) FSE_SPEF=$(DESIGN_BUILD)/6_final.spef \
   openroad -threads $(VIEWS_THREADS) -no_init -no_splash -exit -log $(BACK_LOGS)/views_$(1)_$(2).log flow/views.tcl
 
-views: eco
+views: final
 	$(STAGE) views -i build/stamps/final-spef.sha -i flow/views.tcl -i constraints/sopris_fse_shift.sdc \
 	  -i constraints/sopris_fse_shift_sta.sdc \
 	  $(BACK_COMMON) -o $(VIEWS_DIR)/sopris_fse.lef -o $(VIEWS_DIR)/sopris_fse.v -- \
@@ -200,7 +205,7 @@ check-clock-tree-cts: cts
 	  -o $(DESIGN_BUILD)/clock_tree/cts/clock_tree.txt -- \
 	  $(BACK_ENV) CHECK_DB=$(DESIGN_BUILD)/4_cts.odb CHECK_OUT=$(DESIGN_BUILD)/clock_tree/cts $(CHECK_CLOCK_TREE)
 
-check-clock-tree-route: eco
+check-clock-tree-route: final
 	$(STAGE) check-clock-tree-route -i build/stamps/final-spef.sha -i scripts/check_clock_tree.tcl $(BACK_COMMON) \
 	  -o $(DESIGN_BUILD)/clock_tree/route/clock_tree.txt -- \
 	  $(BACK_ENV) CHECK_DB=$(DESIGN_BUILD)/6_final.odb CHECK_SPEF=$(DESIGN_BUILD)/6_final.spef \
