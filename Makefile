@@ -217,7 +217,8 @@ metal-eco-timing: final
 	  ASAP7_USE_VT="LVT RVT" FSE_SDC=$(CURDIR)/$(FUNC_SDC) FSE_CORNER=$(corner) \
 	  FSE_DB=$(if $(filter eco,$(side)),$(DESIGN_BUILD),$(BASE_BUILD))/6_final.odb \
 	  FSE_SPEF=$(if $(filter eco,$(side)),$(DESIGN_BUILD),$(BASE_BUILD))/6_final.spef \
-	  FSE_ENDPOINTS=$(METAL_ECO_DIR)/endpoints.txt $(if $(filter WC-eco,$(corner)-$(side)),FSE_WRITE_ENDPOINTS=1) \
+	  FSE_ENDPOINTS=$(METAL_ECO_DIR)/endpoints.txt FSE_ECO_NETS=$(DESIGN_BUILD)/metal_eco_nets.txt \
+	  $(if $(filter WC-eco,$(corner)-$(side)),FSE_WRITE_ENDPOINTS=1) \
 	  FSE_REPORT=$(METAL_ECO_DIR)/timing_$(side)_$(corner).txt \
 	  openroad -threads $(THREADS) -no_init -no_splash -exit eco/timing.tcl$(newline)))
 

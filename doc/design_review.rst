@@ -166,3 +166,121 @@ Smaller corrections:
   guaranteed share of one visit in 16 cycles. Covered by the throughput figure of ``test=workload``.
 - The north macro row blocks the west edge above about 116 um and the east edge above about 106 um, so the
   stream pins sit below those heights. Covered by the floorplan check in CI.
+
+Release 1.2 review
+------------------
+
+The release 1.2 change (AGE_TIMEOUT of 0 disables aging, ID revision 2) and the plan of its metal-only
+ECO (``doc/metal_eco.rst``) were reviewed by one reviewer who had only the requirements, the interface
+specification and the plan, and worked cases through them by hand: requests that meet, resets of one
+domain, the first cycle after each reset and the timing of the new logic. Of 41 items, 11 were cases
+found sound (the gating in both polarities, the ID equations for every case of ``read_execute`` and
+address, writes meeting a probe's set read or a sweep step, a bump with aging off, a core reset alone
+and both resets with aging off). The rest are below, each with what was done and what covers it. The
+bench runs are those of ``tb/sopris_fse_tb.sv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - With aging off for 256 ticks or more, the age of a way counts modulo 256, so a way can read young
+       again when a nonzero AGE_TIMEOUT is written back. The specification said that old ways are expired
+       again at once.
+     - fault
+     - The specification states the modulo 256 count (Registers, Requests that meet). The RTL and the
+       patch already behave so.
+     - ``test=aging`` case 4
+   * - E2
+     - ``axil_rdata[1:0]`` have core-domain sources (STATUS bits, counters, AGE_STAMP), whose paths have one
+       ``clk`` period, and the two added gates sit on those paths too.
+     - fault (in the plan's argument)
+     - The plan no longer claims two cycles. The patched endpoints are timed at every corner.
+     - ``make metal-eco-timing`` and the sign-off slack check (run record)
+   * - E3
+     - The gates assume a polarity for each net found (``read_word`` bits, the decode of bits 13:2,
+       ``read_execute``), and a net of the other polarity would need an inverter.
+     - gap
+     - ``eco/find_points.py`` takes the polarity of each net it finds and adds an inverter where the
+       gate needs the other one, and prints what it chose.
+     - ``make metal-eco-check``, the sign-off ``equiv`` check
+   * - E4
+     - The plan did not say that ``read_word`` holds ``araddr[15:2]`` in the cycle of ``read_execute``.
+     - gap
+     - Stated in the plan. Reads of every alias of ID are in the bench.
+     - ``test=id``, ``equiv``
+   * - E5
+     - If a scan multiplexer stood in front of an ``axil_rdata`` D pin, the patch would force chain bits
+       during shift.
+     - gap
+     - The scan multiplexer is inside the SDFH flop, and the patch drives its functional D pin. The plan
+       says so.
+     - ``make scan-shift`` on the ECO netlist
+   * - E6
+     - The plan's list of points that fail on the base left out the ``fst_expired`` register.
+     - gap
+     - ``eco/check_patch.py`` lists every point. On the base it names ``fst_done_expired``,
+       ``fst_done_hit``, the route pointer, the sweep count, ``s3_result`` valid bits and write flags,
+       ``fst_probe_ready`` and ``axil_rdata[1:0]``.
+     - ``make metal-eco-check-selftest``
+   * - E7
+     - A copy of AGE_TIMEOUT in the ``clk`` domain would give one cycle in which ways are judged with
+       neither value.
+     - gap
+     - No copy exists: the FST reads the AXI4-Lite register directly, which is timed as one ``clk`` path.
+     - ``test=aging`` case 3, ``equiv``
+   * - E8
+     - The write rule (every request after the edge at which ``bvalid`` rises uses the new value) has no
+       bound for sweep steps, and "one value for both ways" cannot be seen at the ports for a probe.
+     - gap
+     - The specification keeps the rule. The bench checks it for probes, and for a set whose two ways share
+       a stamp, that both or neither are lost.
+     - ``test=aging`` case 3
+   * - E9
+     - With aging off, an AXI4-Lite reset alone returns AGE_TIMEOUT to 120, so old ways expire before
+       software can write 0 again. The specification did not say it.
+     - gap
+     - Stated in the AGE_TIMEOUT row of Requests that meet.
+     - ``test=aging`` case 5
+   * - E10
+     - Bits 31:8 of AGE_TIMEOUT were undefined, so a write of 0x100 could read back nonzero with aging off.
+     - gap
+     - The specification says they are not stored, so 0x100 turns aging off.
+     - ``test=aging`` case 6
+   * - E11
+     - The expired test of the insert was unclear from the new row.
+     - gap
+     - The row says that an insert does not test expiry and chooses the older way as before.
+     - ``test=aging`` case 2
+   * - E12
+     - The ECO's timing argument left out the AGE_TIMEOUT to FST paths that get longer, the drive of one
+       spare inverter into every former load of way 0's comparison, and new hold paths.
+     - gap
+     - The run record gives setup and hold of every endpoint of the patch before and after, at each
+       corner, and the sign-off run judges them.
+     - ``make metal-eco-timing``, sign-off ``slack`` and ``electrical``
+   * - E13
+     - Synthesis could have cloned a comparison net, and a clone left ungated would keep the old rule.
+     - gap
+     - ``eco/find_points.py`` gates every net that carries the function, apart from inverters and buffers
+       of another such net.
+     - ``make metal-eco-check``, ``equiv``
+   * - E14
+     - The AXI4-Lite reset table says the outputs are low during the reset, and the paragraph below it
+       says from the first ``axil_clk`` edge after the sampling ``clk`` edge. This is older text, not part
+       of release 1.2.
+     - note
+     - None. The paragraph gives the exact edge, which is what the design does.
+     - ``test=reset_axil``
+
+Notes without a change: the plan's gate names read the wrong way round for two gates, antennas are not
+judged by the kit's LEF (``check_antennas`` runs after the ECO route), the release notes say that 0 no
+longer expires every entry, and which of ``fst_expired`` and ``fst_stale`` a probe reports when the two
+ways disagree is unchanged from release 1.1. The reviewer also asked for the RTL change as a patch and
+for a separate sign-off configuration. Both were not followed: the RTL is the block's source, and the
+one configuration holds the ``[frozen]`` section of the release.

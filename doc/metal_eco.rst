@@ -17,10 +17,13 @@ with ``aging_on`` (AGE_TIMEOUT not 0) and moves every load of the net to the gat
 downstream of the comparison stays as it is, so hits, expiries and clears follow from the one changed
 term.
 
-For ID, a read of word 0 must return bit 0 low and bit 1 high. The patch builds ``read_id`` (a read in
-progress, ``read_execute``, of word 0) and changes the next state of the two ``axil_rdata`` flops:
-bit 0 becomes ``D0 & !read_id`` and bit 1 ``D1 | read_id``. When no read executes the flops hold, and
-``read_id`` is 0 then, so holding is unchanged.
+For ID, a read of word 0 must return bit 0 low and bit 1 high. ``read_word`` holds ``araddr[15:2]``
+from the address handshake, so it is the word of the read while ``read_execute`` is high. The patch
+builds the condition of an ID read in progress (``read_execute`` and ``read_word`` equal to 0, whose
+inverse is the gate ``read_id_n``) and changes the next state of the two ``axil_rdata`` flops: bit 0
+becomes ``D0`` and not that condition, and bit 1 ``D1`` or that condition. When no read executes the
+flops hold, and the condition is 0 then, so holding is unchanged. The scan multiplexer is inside each
+SDFH flop, so the patch on the functional D pin leaves shift alone.
 
 .. list-table:: Spare gates of the patch
    :header-rows: 1
@@ -38,12 +41,15 @@ bit 0 becomes ``D0 & !read_id`` and bit 1 ``D1 | read_id``. When no read execute
    * - ``aging_on``
      - NAND2
      - AGE_TIMEOUT is not 0
-   * - ``expired_0`` (and ``_n``)
-     - NAND2, INV
-     - Way 0 expired and aging on, driving every load of way 0's comparison
-   * - ``expired_1`` (and ``_p``)
-     - INV, NAND2
-     - Way 1 not expired or aging off, driving every load of way 1's inverted comparison
+   * - ``timeout_zero``
+     - AO22
+     - AGE_TIMEOUT is 0, as an AND with one pair left on the tie net
+   * - ``expired_0_*``
+     - AO22
+     - Way 0's comparison AND ``aging_on``, driving every load of the comparison
+   * - ``expired_1_*``
+     - AO22
+     - Way 1's inverted comparison OR ``timeout_zero`` (both pairs doubled), driving every load of it
    * - ``read_low_any``
      - NAND2
      - ``read_word`` bit 0 or 1 set
@@ -60,7 +66,22 @@ bit 0 becomes ``D0 & !read_id`` and bit 1 ``D1 | read_id``. When no read execute
      - INV, NAND2
      - New next state of ``axil_rdata[1]``
 
-That is 18 gates: 11 NAND2, 3 NOR2 and 4 INV. No spare flop is used, so the scan chains are unchanged.
+That is 17 gates: 9 NAND2, 3 NOR2, 3 AO22 and 2 INV on release 1.1's netlist. No spare flop is used, so
+the scan chains are unchanged. The FST terms use an AO22 each, one stage, because a NAND2 and an
+inverter in their place cost 29 ps more on way 0's path at SS in a trial on release 1.1's database
+(global-route estimate, 122.1 against 150.7 ps).
+
+Each net that the script finds comes in one polarity (way 0's comparison true, way 1's inverted, the
+decode of ``read_word[13:2]`` inverted, ``read_execute`` true on release 1.1). The FST gate is an AND
+for a true comparison and an OR for an inverted one, and an inverter is added where an ID gate needs the
+other polarity, so the count depends on the netlist. The script prints what it found.
+
+Release 1.1 measured 57.2 ps of clock-pin slew at TT on the spare flops of cluster 0, which hang on the
+far end of a long ``axil_clk`` leaf, and 54.9 ps at the design flops of that leaf. The patch moves each
+free spare flop that lies more than 40 um from its leaf driver to the leaf of the same clock whose
+driver is nearest, when that one is at least 10 um nearer. On release 1.1 that moves the four flops of
+cluster 0 from ``clknet_4_2__leaf_axil_clk_regs`` to ``clknet_4_1__leaf_axil_clk_regs``. Both leaves
+are rerouted with the patch.
 
 Finding the points
 ------------------
@@ -76,8 +97,10 @@ left alone, because it follows the gated one. The register pins (AGE_TIMEOUT, ``
 ``eco/check_patch.py`` then simulates the patched netlist beside the netlist synthesised from the new RTL,
 from equal register states, macro outputs and inputs, and compares the next state of 9,539 registers and
 the 300 outputs over 12,288 patterns. Two of its runs copy the probe's key and generation into the ways'
-fields, since random keys never match. On the base netlist it fails on 22 points (the FST hit, clear and
-route pointer registers and ``axil_rdata[1:0]``), and it passes on the patched one. It is a simulation
+fields, since random keys never match. On the base netlist it fails on 22 points (``fst_done_hit``,
+``fst_done_expired``, the 11 bits of ``fst_done_route_pointer``, ``fst_probe_ready``, two bits of the
+sweep count, the two valid bits of ``s3_result``, ``s3_write``, ``s3_write_result`` and
+``axil_rdata[1:0]``), and it passes on the patched one. It is a simulation
 and not a proof. The proof is the sign-off run's ``equiv`` check.
 
 Placement and routing
@@ -95,10 +118,15 @@ Timing of the new logic
 -----------------------
 
 AGE_TIMEOUT is an ``axil_clk`` register that changes only on a write, and ``aging_on`` is three gates from
-it. The gated terms add two gates and the wire to a spare to the FST's stage-2 paths from the read row
-to the probe result, the sweep clear and the route pointer. The ID read adds two gates to ``axil_rdata[1:0]``, which are timed over two
-``clk`` cycles. Every added gate delays, so no hold slack falls. The run record gives the before-and-after
-slack of these paths at each corner.
+it. Its paths into the FST have one ``clk`` period, as before, since the SDC holds no exception between
+the two clocks. The gated terms add two gates and the wire to the spares to the FST's stage-2 paths from
+the read row to the probe result, the sweep clear and the route pointer, which had 114.0 ps of setup
+slack through way 0's comparison and 134.0 ps through way 1's at SS in release 1.1 (run 13, extracted).
+The ID read adds two gates to the paths into ``axil_rdata[1:0]``, which start at core and AXI4-Lite
+registers and had 312.0 and 493.8 ps of setup slack. The added gates lengthen paths, but the rerouted
+nets around them can change other paths in either direction, so ``make metal-eco-timing`` reports setup
+and hold of every endpoint of the patch before and after at each corner, and the sign-off run judges
+the whole block.
 
 Resets
 ------

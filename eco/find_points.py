@@ -108,6 +108,10 @@ def main():
                   "AGE_TIMEOUT bits 7:4 all 0"))
     gates.append(("aging_on", "nand2", {"A": "gate:timeout_zero_low", "B": "gate:timeout_zero_high"},
                   "AGE_TIMEOUT not 0"))
+    # An AO22 with one pair left on the tie net is a one-stage AND, and with both pairs doubled a
+    # one-stage OR, which keeps the FST's stage-2 paths short.
+    gates.append(("timeout_zero", "ao22", {"A1": "gate:timeout_zero_low", "A2": "gate:timeout_zero_high",
+                                           "B1": "tie", "B2": "tie"}, "AGE_TIMEOUT is 0"))
     aging = pack([timeout[pattern] != 0 for pattern in range(WIDTH)])
 
     # EXPIRED WAYS
@@ -121,13 +125,11 @@ def main():
         for polarity, net in roots(sim, found):
             tag = f"expired_{way}_{net.strip('_').replace('net', 'n')}"
             if polarity == "+":
-                gates.append((f"{tag}_n", "nand2", {"A": net, "B": "gate:aging_on"},
-                              f"way {way} not expired or aging off"))
-                gates.append((tag, "inv", {"A": f"gate:{tag}_n"}, f"way {way} expired and aging on"))
+                gates.append((tag, "ao22", {"A1": net, "A2": "gate:aging_on", "B1": "tie", "B2": "tie"},
+                              f"way {way} expired and aging on"))
             else:
-                gates.append((f"{tag}_p", "inv", {"A": net}, f"way {way} expired, aging aside"))
-                gates.append((tag, "nand2", {"A": f"gate:{tag}_p", "B": "gate:aging_on"},
-                              f"way {way} not expired or aging off"))
+                gates.append((tag, "ao22", {"A1": net, "A2": net, "B1": "gate:timeout_zero",
+                                            "B2": "gate:timeout_zero"}, f"way {way} not expired, or aging off"))
             moves.append(("net", net, tag))
             report.append(f"way {way} expired {polarity} {net}")
 

@@ -33,7 +33,7 @@ foreach inst [$block getInsts] {
 }
 
 # FREE SPARES
-# A spare is free while every input is on its cluster's tie net.
+# A spare is free while every input but a flop's clock is on its cluster's tie net.
 proc spare_kind { name } {
   if { [regexp {^spare_(\d+)_([a-z0-9]+)_(\d+)$} $name -> cluster kind index] } {
     return $kind
@@ -43,7 +43,7 @@ proc spare_kind { name } {
 
 proc is_free { inst } {
   foreach iterm [$inst getITerms] {
-    if { [$iterm isInputSignal] } {
+    if { [$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK" } {
       set net [$iterm getNet]
       if { $net eq "NULL" || ![string match spare_*_low [$net getName]] } {
         return 0
@@ -203,7 +203,7 @@ foreach inst $free(flop) {
 
 foreach name $gate_names {
   foreach {pin source} $inputs_of($name) {
-    if { ![string match gate:* $source] } {
+    if { $source ne "tie" && ![string match gate:* $source] } {
       set driver [net_driver [find_net $source]]
       if { $driver eq "NULL" } {
         error "metal ECO: net $source has no driver"
@@ -378,6 +378,10 @@ foreach name $gate_names {
     if { $iterm eq "NULL" } {
       error "metal ECO: spare [$inst getName] has no pin $pin"
     }
+    # A pin that the gate does not use stays on its cluster's tie net.
+    if { $source eq "tie" } {
+      continue
+    }
     touch [$iterm getNet]
     $iterm disconnect
     if { [string match gate:* $source] } {
@@ -409,7 +413,11 @@ foreach name $gate_names {
   }
   set sources {}
   foreach {pin source} $inputs_of($name) {
-    lappend sources "$pin=[expr { [string match gate:* $source] ? "eco_[string range $source 5 end]" : $source }]"
+    if { $source eq "tie" } {
+      lappend sources "$pin=[[[$inst findITerm $pin] getNet] getName]"
+    } else {
+      lappend sources "$pin=[expr { [string match gate:* $source] ? "eco_[string range $source 5 end]" : $source }]"
+    }
   }
   puts $table [format "%-24s %-20s %-6s %-24s %9.1f  %-44s %s" $name [$inst getName] $kind_of($name) eco_$name \
     [expr { double($farthest) / $dbu }] $function_of($name) [join $sources " "]]
@@ -442,6 +450,13 @@ estimate_parasitics -global_routing
 report_corners "metal ECO, global route"
 
 if { [info exists ::env(FSE_ECO_STOP)] && $::env(FSE_ECO_STOP) eq "global_route" } {
+  foreach name $gate_names {
+    set path [find_timing_paths -path_delay max -corner WC -through [get_nets eco_$name]]
+    if { [llength $path] > 0 } {
+      puts [format "trial setup through eco_%-24s %8.1f ps to %s" $name [get_property $path slack] \
+        [get_full_name [get_property $path endpoint]]]
+    }
+  }
   write_verilog $out_dir/metal_eco_trial.v
   write_db $out_dir/metal_eco_trial.odb
   close $summary_file

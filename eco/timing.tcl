@@ -22,12 +22,36 @@ if { [info exists ::env(FSE_WRITE_ENDPOINTS)] } {
   if { [llength $nets] == 0 } {
     error "no eco_* nets in $::env(FSE_DB)"
   }
-  set endpoints {}
-  foreach pin [all_fanout -from [get_pins -of_objects $nets -filter "direction == output"] -endpoints_only] {
-    set name [get_full_name $pin]
-    if { [lsearch -exact $endpoints $name] < 0 } {
-      lappend endpoints $name
+  proc path_endpoints { args } {
+    set result {}
+    foreach path_end [find_timing_paths -path_delay max {*}$args -group_path_count 100000 \
+                        -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      lappend result [get_full_name [get_property $path_end endpoint]]
     }
+    return $result
+  }
+  set endpoints {}
+  foreach net $nets {
+    lappend endpoints {*}[path_endpoints -through $net]
+  }
+  # Registers on a clock leaf that the patch rewired: their own D pins and the endpoints they launch to.
+  if { [info exists ::env(FSE_ECO_NETS)] } {
+    set handle [open $::env(FSE_ECO_NETS) r]
+    foreach name [split [string trim [read $handle]] \n] {
+      if { ![string match clknet_* $name] } {
+        continue
+      }
+      foreach pin [get_pins -of_objects [get_nets $name] -filter "direction == input"] {
+        set inst [get_cells -of_objects $pin]
+        foreach data [get_pins -quiet -of_objects $inst -filter "direction == input"] {
+          if { [lindex [split [get_full_name $data] /] end] eq "D" } {
+            lappend endpoints [get_full_name $data]
+          }
+        }
+        lappend endpoints {*}[path_endpoints -from $inst]
+      }
+    }
+    close $handle
   }
   set handle [open $endpoint_file w]
   foreach name [lsort -unique $endpoints] {
@@ -63,7 +87,7 @@ foreach min_max {max min} {
   set worst {}
   foreach path_end [find_timing_paths -path_delay $min_max -to $pins -group_path_count 10000 \
                       -endpoint_path_count 1 -unique_paths_to_endpoint] {
-    lappend worst [list [expr { 1e12 * [get_property $path_end slack] }] \
+    lappend worst [list [get_property $path_end slack] \
                      [get_full_name [get_property $path_end endpoint]]]
   }
   set worst [lsort -real -index 0 $worst]
