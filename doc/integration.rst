@@ -234,6 +234,191 @@ every register instead, which are not the same figure.
      - 2.88
      - 3.16
 
+Clock-pin slew
+~~~~~~~~~~~~~~
+
+Sign-off holds every register clock pin to 60 ps at TT. Run 13 reads 57.2 ps at
+``spare_0_flop_1/CLK``, against 36.2 ps in release 1.0. We measured all 9,822 clock pins of run 13's
+final database (9,539 registers, 272 spare flops and 11 SRAM clock pins) with its SPEF, one corner a
+session as the flow loads them. Each figure is the larger of the late rise and fall transitions.
+
+.. list-table:: Worst clock-pin slew in ps, run 13, final database and SPEF
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Pins
+     - SS
+     - TT
+     - FF
+   * - Registers, spare flops left out (``u_axil.write_word[13]`` at every corner)
+     - 56.4
+     - 54.9
+     - 55.3
+   * - Registers on every other leaf
+     - 52.7
+     - 36.6
+     - 33.3
+   * - SRAM clock pins (``u_bucket.g_group[1].u_ram.u_macro/clk``)
+     - 43.4
+     - 29.2
+     - 21.8
+   * - Spare flops (``spare_0_flop_1``)
+     - 58.6
+     - 57.2
+     - 57.8
+
+The registers on every other leaf are ``u_rule.table_data_q[252]`` at SS and TT and
+``u_trie.table_write_q`` at FF, both behind clock gates.
+
+The slow pins share one leaf of the ``axil_clk`` tree, ``clknet_4_2__leaf_axil_clk_regs``. Its driver
+``clkbuf_4_2__f_axil_clk_regs`` (BUFx24) is placed at (33.8, 46.6) um and drives nine pins: the four
+flops of spare cluster 0, ``u_axil.write_word[11]`` to ``[13]``, ``u_axil.aw_full`` and the load
+inverter ``clkload780`` beside the driver. The three ``write_word`` registers sit at the west edge
+(x = 2.5 um, y = 15 um), and the spare flops 7 to 11 um east of them. The routed leaf is 75.2 um long.
+It reaches ``u_axil.aw_full`` after 43.3 um, the ``write_word`` registers after 62.4 to 63.0 um and
+the spare flops after 69.2 to 73.9 um. ``spare_0_flop_1`` is 51.8 um from the driver in Manhattan
+distance, 73.9 um along the wire, and 10.9 um from ``u_axil.write_word[11]``, the nearest register on
+its leaf. The spare flops are thus not far from the other sinks. The leaf itself is long, and the spare
+cluster adds four pins and the last 11 um of wire to it. The other leaves of
+``axil_clk`` stay at or below 27 ps at TT, among them ``clknet_4_0`` and ``clknet_4_1``, whose
+53.5 um and 52.2 um of wire serve the neighbouring ``read_word`` and ``write_word`` registers.
+
+.. list-table:: Worst ten spare-flop clock pins, run 13, final database and SPEF
+   :header-rows: 1
+   :widths: 22 9 9 9 33 18
+
+   * - Pin
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+     - Leaf (pins)
+     - From the driver, straight and routed (um)
+   * - ``spare_0_flop_1``
+     - 58.6
+     - 57.2
+     - 57.8
+     - ``clknet_4_2__leaf_axil_clk_regs`` (9)
+     - 51.8, 73.9
+   * - ``spare_0_flop_0``
+     - 58.5
+     - 57.0
+     - 57.7
+     - ``clknet_4_2__leaf_axil_clk_regs`` (9)
+     - 53.2, 72.1
+   * - ``spare_0_flop_3``
+     - 58.3
+     - 56.9
+     - 57.5
+     - ``clknet_4_2__leaf_axil_clk_regs`` (9)
+     - 54.3, 70.8
+   * - ``spare_0_flop_2``
+     - 58.1
+     - 56.6
+     - 57.2
+     - ``clknet_4_2__leaf_axil_clk_regs`` (9)
+     - 55.8, 69.2
+   * - ``spare_67_flop_2``
+     - 36.9
+     - 32.7
+     - 31.4
+     - ``clknet_leaf_110_clk_pin_root_net_regs`` (14)
+     - 36.3, 42.7
+   * - ``spare_67_flop_3``
+     - 36.7
+     - 32.4
+     - 31.1
+     - ``clknet_leaf_110_clk_pin_root_net_regs`` (14)
+     - 37.8, 41.1
+   * - ``spare_67_flop_1``
+     - 36.3
+     - 32.0
+     - 30.6
+     - ``clknet_leaf_110_clk_pin_root_net_regs`` (14)
+     - 40.3, 40.4
+   * - ``spare_67_flop_0``
+     - 36.3
+     - 31.9
+     - 30.6
+     - ``clknet_leaf_110_clk_pin_root_net_regs`` (14)
+     - 38.9, 38.9
+   * - ``spare_25_flop_2``
+     - 32.2
+     - 28.1
+     - 26.9
+     - ``clknet_leaf_163_clk_pin_root_net_regs`` (19)
+     - 27.2, 29.0
+   * - ``spare_61_flop_1``
+     - 31.9
+     - 28.1
+     - 27.1
+     - ``clknet_leaf_115_clk_pin_root_net_regs`` (16)
+     - 17.3, 30.9
+
+Spare flops on distant leaves
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Twenty-four spare flops in eight clusters are more than 25 um from the driver of their leaf. For each,
+we looked for the nearest leaf with the same root and the same gating, that is, the same chain of
+buffers up to the same clock gate (the divider's gate for ``axil_clk``) or up to the ``clk`` port.
+Nearest means the shortest new wire from the flop's clock pin to that leaf's present route. A cluster
+is worth moving when its routed length from the driver falls by 10 um or more. Three clusters qualify,
+all on ``axil_clk``. The other five keep their leaves, because no other leaf of their clock gives a
+shorter wire (cluster 67, for example, would go from 39 to 43 um today to 49 to 53 um on
+``clknet_leaf_109``).
+
+The slews after the move are estimates. We moved the clock pins in memory, with parasitics estimated
+from placement and the platform's clock wire RC before and after the move, and scaled each leaf's
+figures by its ratio of extracted to estimated slew before the move (0.75 to 1.03). The metal-only ECO
+makes the reconnection, and no database was changed.
+
+.. list-table:: Proposed leaves for the spare flops, run 13, TT, slew after the move estimated with all
+   three clusters moved
+   :header-rows: 1
+   :widths: 11 17 13 8 25 9 9 8
+
+   * - Flops
+     - Present leaf
+     - From the driver, straight and routed (um)
+     - Slew (ps)
+     - Proposed leaf, driver (pins, wire)
+     - New wire (um)
+     - Routed after (um)
+     - Slew after (ps)
+   * - ``spare_0_flop_0`` to ``_3``
+     - ``clknet_4_2__leaf_axil_clk_regs``
+     - 51.8 to 55.8, 69.2 to 73.9
+     - 56.6 to 57.2
+     - ``clknet_4_0__leaf_axil_clk_regs``, BUFx24 at (17.6, 44.4) um (7 pins, 53.5 um)
+     - 1.6 to 4.1
+     - 38.4 to 41.0
+     - 26 to 28
+   * - ``spare_2_flop_0`` to ``_3``
+     - ``clknet_4_3__leaf_axil_clk_regs``
+     - 26.9 to 30.9, 26.2 to 30.5
+     - 22.5 to 24.6
+     - ``clknet_4_1__leaf_axil_clk_regs``, BUFx24 at (19.3, 41.7) um (7 pins, 52.2 um)
+     - 5.7 to 9.7
+     - 5.8 to 9.8
+     - 12 to 14
+   * - ``spare_5_flop_0`` to ``_3``
+     - ``clknet_4_6__leaf_axil_clk_regs``
+     - 25.1 to 29.5, 27.3 to 31.8
+     - 23.2 to 23.7
+     - ``clknet_4_4__leaf_axil_clk_regs``, BUFx24 at (42.1, 39.6) um (14 pins, 39.0 um)
+     - 11.7 to 15.1
+     - 11.7 to 15.1
+     - 15
+
+Cluster 0 also taps ``clknet_4_1`` at (18.6, 14.4) um, with 6 to 8 um of new wire for its two east
+flops, at about the same estimated slew. We propose ``clknet_4_0`` because its route passes within
+4.1 um of all four flops, which leaves ``clknet_4_1`` to cluster 2. Only cluster 0 matters for the
+limit. Moved alone, it brings ``u_axil.write_word[13]`` from 54.9 to about 38 ps at TT (40 ps at SS),
+and the registers of ``clknet_4_0`` from 26.1 to about 31 ps. The worst clock pin of the block would
+then be about 38 ps at TT. Clusters 2 and 5 only shorten the spare flops' own wires, and the leaves
+they join stay below 28 ps at TT. The estimated clock arrival at the cluster 0 flops moves about 5 ps
+earlier, which matters only once the ECO uses one of them. The route and extraction of the ECO will
+give the real figures.
+
 The divided clock
 ~~~~~~~~~~~~~~~~~
 
@@ -473,7 +658,8 @@ The twelve files are listed under Views. Each cell holds:
 The max file holds the late clock-to-output, the late transitions and the larger input capacitance,
 and the min file the early ones. The setup and hold tables are the same in both files, since setup is
 checked in the max file and hold in the min file. Each file has 1,006 timing groups (2,644 tables,
-each 3 by 3).
+each 3 by 3 in run 13's models, and 3 by 5 for setup and hold with the data index under How the arcs
+are measured).
 
 .. list-table:: Worst arcs at 30 ps on ``clk``, 20 ps on the inputs and 10 fF, func models of run 13
    (ps). Inputs give the largest setup and hold, outputs the largest maximum and the smallest minimum
@@ -569,11 +755,22 @@ on ``clk``. No arc holds a driving cell, so the tables are indexed by the transi
      - 10, 30, 80 ps
      - Sign-off holds clock pins to 60 ps at TT, which is about 80 ps at SS
    * - Data input transition (setup, hold)
-     - 5, 20, 80 ps
-     - A BUFx2 driving 1 to 12 fF gives 8 ps at FF to 87 ps at SS
+     - 5, 20, 80, 160, 320 ps
+     - Up to the kit's max_transition of 320 ps. A BUFx2 driving 1 to 12 fF gives 8 ps at FF to 87 ps
+       at SS, and the DFFHQNx1 of the registered top gives ``rst_n`` 171 ps at SS
    * - Output load (clock-to-output, transitions)
      - 2, 10, 40 fF
      - The middle value is the SDC's 10 fF
+
+Run 13's models stop at 80 ps of data transition, and OpenSTA extrapolates beyond it. The index was
+widened because the edge of ``rst_n`` at the registered top lies far beyond 80 ps (Models in a top).
+160 and 320 ps are the kit's own index values above 80 ps. The middle one matters: at 171 ps the
+straight line from 80 to 320 ps reads the ``rst_n`` setup tables 1.3 to 1.6 ps low at SS. The setup and hold
+tables are thus 3 by 5, while the clock-to-output tables stay 3 by 3. We wrote the WC func
+models with this index from run 13's database, in a folder of their own, and ran the comparison of
+``make views-compare`` on them. Each model has 2,644 arcs at 32,076 points, and every point is within
+0.001 ps of the block. The other ten models were not written again, so the views of run 13 keep the
+index of three.
 
 The block must be timed at the top with ``clk`` propagated, or with an ideal ``clk`` whose transition is
 set (``set_clock_transition``). With an ideal clock OpenSTA takes the clock's own transition at the pin,
@@ -865,14 +1062,50 @@ the run of the target at bdc3bad, because at 2a959ef the wrapper stopped in that
 differences come from the points where the top meets the tables between or beyond their index values:
 
 - ``rst_n`` carries 11 fF (its BUFx12 and the wire), so the top's DFFHQNx1 gives it an edge at SS far
-  beyond the largest index of 80 ps (163 ps in the 1.0 rebuild), and OpenSTA extrapolates. The model's
-  setup is then 3.3 ps pessimistic at SS and 1.6 ps optimistic at FF, and its hold 1.6 ps pessimistic
-  at FF. A top should drive ``rst_n`` from a stronger cell, which also keeps it inside the tables.
+  beyond the largest index of 80 ps of run 13's models, and OpenSTA extrapolates. The model's setup is
+  then 3.3 ps pessimistic at SS and 1.6 ps optimistic at FF, and its hold 1.6 ps pessimistic at FF.
+  The wider data index (How the arcs are measured) removes the extrapolation but not the difference,
+  as the run below shows.
 - Each output sees only the capture flop's pin, below the smallest load index of 2 fF. The models'
   clock-to-output comes out up to 1.4 ps late, which is pessimistic for setup, and optimistic for hold
   by up to 1.2 ps at one port (AXI4-Lite outputs at SS).
 - The top's 20 ps on ``clk`` falls between the index values 10 and 30 ps, which accounts for most of
   the remaining 0.2 to 0.7 ps.
+
+We timed the top again at SS in func around WC func models written with the data index of 5 to
+320 ps from run 13's database, and around the same netlist view. The netlist side gave the same slack
+at every port. On the model side only ``rst_n`` moved, and every other group gave exactly the
+figures of the table above:
+
+.. list-table:: ``rst_n`` at SS in func, models' slack less the netlist view's, ps, time_top.tcl on
+   run 13's database
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Models
+     - Edge at the model pin
+     - Setup
+     - Hold
+   * - Run 13, data index 5 to 80 ps
+     - 170.8
+     - -3.3
+     - -0.4
+   * - Data index 5 to 320 ps
+     - 170.8
+     - +2.7
+     - -3.6
+
+The new model reads its tables at the edge it is given, and the rest comes from the edge itself. The
+port wire of ``rst_n`` runs 83.8 um from the south-edge pin to the BUFx12 (``wire884``) and has
+2.6 kohm. Around the netlist view with its SPEF, the top's flop gives 190.1 ps at its own output and
+199.2 ps at the BUFx12. Into the model's lumped 11.2 fF it gives 170.8 ps. A Liberty pin capacitance
+cannot carry that shielding, so the model sees about 20 ps less edge than the block, and its setup
+comes out optimistic by 2.7 ps and its hold pessimistic by 3.6 ps. With the old index the straight
+line through the 20 and 80 ps values put the setup 6.0 ps higher and the hold 3.2 ps lower than the
+new table at 170.8 ps, more than this, so the differences had the other sign. The other inputs see at
+most 54 ps (``axil_rst_n``), so they stay within 80 ps with either index. A top should drive ``rst_n``
+from a stronger cell, which makes both edges short. TT, FF and shift were not timed again with the
+new index.
 
 Checks on the views
 -------------------

@@ -2,10 +2,14 @@
 
 # TABLE INDICES
 # Transitions in ps and loads in fF, chosen to bracket what a top-level driver and net give at
-# every corner. The middle load is the SDC's 10 fF.
+# every corner. The middle load is the SDC's 10 fF. The data transitions go up to the kit's
+# max_transition of 320 ps, because a small top-level flop on rst_n (11 fF) gives about 170 ps at
+# SS, and beyond the last index OpenSTA extrapolates.
 set clock_slews {10 30 80}
-set data_slews {5 20 80}
+set data_slews {5 20 80 160 320}
 set output_loads {2 10 40}
+set constraint_template constraint_[llength $clock_slews]x[llength $data_slews]
+set delay_template delay_[llength $clock_slews]x[llength $output_loads]
 
 # SESSION CONSTRAINTS
 # The mode's SDC gives the clocks, case analysis and derates. Its driving cells, uncertainty,
@@ -127,7 +131,9 @@ set timed_output_names [port_names $timed_outputs]
 # edge of clk, so the setup relationship is one period and the hold relationship zero. The path
 # check below holds each port to that.
 # OpenSTA drops a port's parasitics when its load changes after they were read, so the SPEF is
-# read again after every change of load, and the clock transition is the inner loop.
+# read again after every change of load, and the clock transition is the inner loop. Round k
+# takes the k-th data transition and the k-th load, or the last of a shorter list, and a table
+# takes only the rounds that reach a new index value of its own.
 proc port_slack { name side edge } {
   set value [get_property [get_ports $name] slack_${side}_$edge]
   if { ![string is double -strict $value] || abs($value) > 1e20 } {
@@ -142,17 +148,25 @@ proc port_slew { name side edge } {
 
 array set table {}
 set reached {}
-foreach data_slew $data_slews load $output_loads {
-  set_load $load $outputs
+set rounds [expr { max([llength $data_slews], [llength $output_loads]) }]
+set load ""
+for { set round 0 } { $round < $rounds } { incr round } {
+  set data_slew [lindex $data_slews [expr { min($round, [llength $data_slews] - 1) }]]
+  set new_slew [expr { $round < [llength $data_slews] }]
+  set new_load [expr { $round < [llength $output_loads] }]
   set_input_transition $data_slew $data_inputs
-  read_spef -corner $corner $spef_file
+  if { $new_load } {
+    set load [lindex $output_loads $round]
+    set_load $load $outputs
+    read_spef -corner $corner $spef_file
+  }
   foreach clock_slew $clock_slews {
     set_input_transition $clock_slew $clock_port
 
     # A new clk transition alone leaves axil_clk with the latency of the last full update, so
     # the arrivals are found afresh.
     sta::arrivals_invalid
-    foreach name $timed_input_names {
+    foreach name [expr { $new_slew ? $timed_input_names : {} }] {
       foreach edge {rise fall} {
         set setup_slack [port_slack $name max $edge]
         set hold_slack [port_slack $name min $edge]
@@ -163,7 +177,7 @@ foreach data_slew $data_slews load $output_loads {
         lappend table($name,hold,$edge) [expr { $hold_slack eq "" ? "" : -$hold_slack }]
       }
     }
-    foreach name $timed_output_names {
+    foreach name [expr { $new_load ? $timed_output_names : {} }] {
       foreach edge {rise fall} {
         set setup_slack [port_slack $name max $edge]
         if { $setup_slack ne "" } {
@@ -340,8 +354,8 @@ proc write_pin { handle name direction side indent } {
       lappend lines "  timing () {"
       lappend lines "    related_pin : \"clk\";"
       lappend lines "    timing_type : ${check}_rising;"
-      lappend lines {*}[table_lines rise_constraint constraint_3x3 $::table($name,$check,rise)]
-      lappend lines {*}[table_lines fall_constraint constraint_3x3 $::table($name,$check,fall)]
+      lappend lines {*}[table_lines rise_constraint $::constraint_template $::table($name,$check,rise)]
+      lappend lines {*}[table_lines fall_constraint $::constraint_template $::table($name,$check,fall)]
       lappend lines "  }"
     }
   } elseif { $timed } {
@@ -349,10 +363,10 @@ proc write_pin { handle name direction side indent } {
     lappend lines "    related_pin : \"clk\";"
     lappend lines "    timing_type : rising_edge;"
     lappend lines "    timing_sense : non_unate;"
-    lappend lines {*}[table_lines cell_rise delay_3x3 $::table($name,delay_$side,rise)]
-    lappend lines {*}[table_lines cell_fall delay_3x3 $::table($name,delay_$side,fall)]
-    lappend lines {*}[table_lines rise_transition delay_3x3 $::table($name,slew_$side,rise)]
-    lappend lines {*}[table_lines fall_transition delay_3x3 $::table($name,slew_$side,fall)]
+    lappend lines {*}[table_lines cell_rise $::delay_template $::table($name,delay_$side,rise)]
+    lappend lines {*}[table_lines cell_fall $::delay_template $::table($name,delay_$side,fall)]
+    lappend lines {*}[table_lines rise_transition $::delay_template $::table($name,slew_$side,rise)]
+    lappend lines {*}[table_lines fall_transition $::delay_template $::table($name,slew_$side,fall)]
     lappend lines "  }"
   }
   lappend lines "}"
@@ -394,13 +408,13 @@ proc write_model { path side } {
   puts $handle "    temperature : $nominal(nom_temperature);"
   puts $handle "  }"
   puts $handle "  default_operating_conditions : $conditions;"
-  puts $handle "  lu_table_template (constraint_3x3) {"
+  puts $handle "  lu_table_template ($::constraint_template) {"
   puts $handle "    variable_1 : related_pin_transition;"
   puts $handle "    variable_2 : constrained_pin_transition;"
   puts $handle "    index_1 (\"[index_list $clock_slews]\");"
   puts $handle "    index_2 (\"[index_list $data_slews]\");"
   puts $handle "  }"
-  puts $handle "  lu_table_template (delay_3x3) {"
+  puts $handle "  lu_table_template ($::delay_template) {"
   puts $handle "    variable_1 : input_net_transition;"
   puts $handle "    variable_2 : total_output_net_capacitance;"
   puts $handle "    index_1 (\"[index_list $clock_slews]\");"
