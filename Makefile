@@ -113,13 +113,16 @@ check-spares-final: final
 	$(FRONT_ENV) FSE_CHECK_DB=$(DESIGN_BUILD)/6_final.odb $(OPENROAD) scripts/check_spares.tcl
 
 # The spare check must fail on a copy with the clusters around the core centre removed, on one with
-# a spare flop spliced into chain 0, and on a missing database (status 2).
+# a spare flop spliced into chain 0, on one with a used spare that drives no load, and on a missing
+# database (status 2).
 check-spares-selftest: place
 	$(FRONT_ENV) FSE_CASE_INPUT=$(DESIGN_BUILD)/3_place.odb FSE_CASE_OUTPUT=$(DESIGN_BUILD)/case_spares_hole.odb \
 	  $(OPENROAD) tests/cases/spares_hole.tcl
 	$(FRONT_ENV) FSE_CASE_INPUT=$(DESIGN_BUILD)/3_place.odb FSE_CASE_OUTPUT=$(DESIGN_BUILD)/case_spares_on_chain.odb \
 	  $(OPENROAD) tests/cases/spares_on_chain.tcl
-	$(foreach case,hole on_chain,status=0; $(FRONT_ENV) FSE_CHECK_DB=$(DESIGN_BUILD)/case_spares_$(case).odb \
+	$(FRONT_ENV) FSE_CASE_INPUT=$(DESIGN_BUILD)/3_place.odb FSE_CASE_OUTPUT=$(DESIGN_BUILD)/case_spares_dangling.odb \
+	  $(OPENROAD) tests/cases/spares_dangling.tcl
+	$(foreach case,hole on_chain dangling,status=0; $(FRONT_ENV) FSE_CHECK_DB=$(DESIGN_BUILD)/case_spares_$(case).odb \
 	  $(OPENROAD) scripts/check_spares.tcl || status=$$?; \
 	  if [ $$status -ne 1 ]; then echo "check-spares-selftest: case $(case) gave status $$status, expected 1"; exit 1; fi$(newline))
 	status=0; $(FRONT_ENV) FSE_CHECK_DB=$(DESIGN_BUILD)/missing.odb $(OPENROAD) scripts/check_spares.tcl || status=$$?; \

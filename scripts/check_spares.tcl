@@ -38,11 +38,25 @@ if { [llength [$block getRows]] == 0 } {
 }
 
 # SPARES BY NAME
+# A spare whose output drives a net is used by an ECO. It is held to its wiring, and only the free
+# spares count for coverage.
+proc is_used { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+      return 1
+    }
+  }
+  return 0
+}
+
 set bin [expr { round(10.0 * $dbu) }]
 array set spares_in_bin {}
 array set kind_count {}
+array set free_of_kind {}
+array set used_count {}
 set gates {}
 set flops {}
+set used {}
 foreach inst [$block getInsts] {
   if { ![regexp {^spare_(\d+)_([a-z0-9]+)_(\d+)$} [$inst getName] -> cluster kind index] } {
     continue
@@ -55,12 +69,18 @@ foreach inst [$block getInsts] {
     fail "[$inst getName] is not placed"
     continue
   }
+  incr kind_count($kind)
+  if { [is_used $inst] } {
+    lappend used $inst
+    incr used_count($kind)
+    continue
+  }
   set box [$inst getBBox]
   set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
   set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  lappend free_of_kind($kind) [list $x $y]
   lappend spares_in_bin([expr { ($x - [$core xMin]) / $bin }],[expr { ($y - [$core yMin]) / $bin }]) \
     [list $x $y $kind]
-  incr kind_count($kind)
   if { $kind eq "flop" } {
     lappend flops $inst
   } else {
@@ -146,6 +166,35 @@ foreach inst [concat $gates $flops] {
   }
 }
 
+# Every pin of a used spare is on a net, each output drives at least one load, and a gate keeps its
+# lock. An input that the ECO left on the tie net is allowed.
+foreach inst $used {
+  set name [$inst getName]
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if { ![$iterm isOutputSignal] && ![$iterm isInputSignal] } {
+      continue
+    }
+    set net [$iterm getNet]
+    if { $net eq "NULL" } {
+      fail "$name/$pin of a used spare is open"
+    } elseif { [$iterm isOutputSignal] } {
+      set loads 0
+      foreach other [$net getITerms] {
+        if { [$other isInputSignal] } {
+          incr loads
+        }
+      }
+      if { $loads + [llength [$net getBTerms]] == 0 } {
+        fail "$name/$pin drives [$net getName], which has no load"
+      }
+    }
+  }
+  if { [regexp {^spare_\d+_flop_} $name] == 0 && ![$inst isDoNotTouch] } {
+    fail "$name is used and not dont_touch"
+  }
+}
+
 # SCAN CHAINS AND LOCKS
 # A spare flop with its SI tied and its QN open is on no chain, which the loop above shows. The
 # gates must keep their lock in the database, and the flops must not have one.
@@ -191,6 +240,9 @@ set limit [expr { round($reach * $dbu) }]
 set span_bins [expr { $limit / $bin + 1 }]
 set sampled 0
 set missed 0
+array set kind_worst {}
+array set kind_worst_point {}
+array set over_reach {}
 set worst 0
 set worst_point ""
 for { set y [expr { [$core yMin] + $step / 2 }] } { $y < [$core yMax] } { incr y $step } {
@@ -250,9 +302,29 @@ for { set y [expr { [$core yMin] + $step / 2 }] } { $y < [$core yMax] } { incr y
     foreach kind $kinds {
       if { ![info exists nearest($kind)] } {
         lappend absent $kind
-      } elseif { $nearest($kind) > $worst } {
+        # Beyond the reach, the nearest free spare of the kind is found among all of them.
+        set nearest($kind) ""
+        foreach point [expr { [info exists free_of_kind($kind)] ? $free_of_kind($kind) : {} }] {
+          lassign $point spare_x spare_y
+          set distance [expr { abs($spare_x - $x) + abs($spare_y - $y) }]
+          if { $nearest($kind) eq "" || $distance < $nearest($kind) } {
+            set nearest($kind) $distance
+          }
+        }
+        if { $nearest($kind) eq "" } {
+          continue
+        }
+      }
+      if { $nearest($kind) > $worst } {
         set worst $nearest($kind)
         set worst_point [format "%.1f %.1f (%s)" [expr { $x / double($dbu) }] [expr { $y / double($dbu) }] $kind]
+      }
+      if { ![info exists kind_worst($kind)] || $nearest($kind) > $kind_worst($kind) } {
+        set kind_worst($kind) $nearest($kind)
+        set kind_worst_point($kind) [format "%.1f %.1f" [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
+      }
+      if { $nearest($kind) > $limit } {
+        incr over_reach($kind)
       }
     }
     if { [llength $absent] > 0 || $gate_count < $gates_within || $flop_count < $flops_within } {
@@ -267,8 +339,16 @@ if { $sampled == 0 } {
   give_up "no point of the standard-cell area was sampled"
 }
 
-puts [format "check_spares: %d gates, %d flops; %d points sampled every %.1f um, %d missed" \
-  [llength $gates] [llength $flops] $sampled $sample_step $missed]
+puts [format "check_spares: %d gates, %d flops free, %d used; %d points sampled every %.1f um, %d missed" \
+  [llength $gates] [llength $flops] [llength $used] $sampled $sample_step $missed]
+foreach kind $kinds {
+  set used_here [expr { [info exists used_count($kind)] ? $used_count($kind) : 0 }]
+  if { [info exists kind_worst($kind)] } {
+    puts [format "check_spares: %-5s %3d free, %2d used, farthest nearest free %.1f um at %s um, %d points beyond %.0f um" \
+      $kind [expr { $kind_count($kind) - $used_here }] $used_here [expr { $kind_worst($kind) / double($dbu) }] \
+      $kind_worst_point($kind) [expr { [info exists over_reach($kind)] ? $over_reach($kind) : 0 }] $reach]
+  }
+}
 puts [format "check_spares: farthest nearest spare %.1f um at %s" [expr { $worst / double($dbu) }] $worst_point]
 if { $failures > 0 } {
   puts "check_spares: $failures failures in $db_file"
