@@ -63,7 +63,7 @@ Runs
        run one after another in one run (``+seeds=3``), each from a reset of both domains, because
        the sign-off tool takes at most 12 runs
    * - ``aging``
-     - AGE_TIMEOUT of 0, in three cases (``+case=N`` for one). The flows are TCP flows in both ways of
+     - AGE_TIMEOUT of 0, in six cases (``+case=N`` for one). The flows are TCP flows in both ways of
        their sets, inserted by a SYN and probed with SYN and ACK, which neither inserts nor deletes, with
        walks of other flows between the probes. Case 1: the value goes from 16 to 0 in mid-traffic and the
        entries grow to 152 ticks, older than the default, and still hit, with FST_SWEEPS at 0. The default
@@ -75,7 +75,19 @@ Runs
        then clears every old way. Case 3: entries 42 ticks old meet writes of 16 and back to 0 at eight
        offsets from the start of the probes. Each probe must match the old or the new value, every header
        taken from the ``clk`` edge at which ``bvalid`` rises (one edge before the bench sees ``bvalid``
-       high) must match the new one, and a set whose two ways share a stamp must lose both or neither
+       high) must match the new one, and a set whose two ways share a stamp must lose both or neither.
+       Case 4: four pairs are inserted at four stamps with the value at 0, the first 288 ticks before the
+       write that turns aging on again, so their ages modulo 256 are 32, 181, 84 and 72. The value
+       written is 84 in mid-traffic. The pairs aged 32 and 72 hit, the pairs aged 84 and 181 never hit and
+       are expired until the sweep clears them, and the sweep leaves the other two. Case 5: an AXI4-Lite
+       reset alone in mid-traffic returns the value from 0 to 120. CONTROL.ENABLE is set by the first
+       write after the reset, then four pairs 174 ticks old are expired and two pairs 12 ticks old hit,
+       and the sweep clears the old pairs alone. Case 6: a write of 0x100 reads back 0, and entries 162
+       ticks old then hit with FST_SWEEPS at 0 until the default is written back. Each of the six cases
+       fails on the RTL of release 1.1, in which a value of 0 expires every entry. Case 1 depends on the
+       sweep's position: at ``+seed=3``, ``4`` and ``5`` the sweep clears every set within the 250 cycles,
+       no way is left to hit again and the case fails on the release 1.2 RTL too. The run uses seed 1,
+       where it passes, and the weakness is listed here rather than hidden by a new seed
    * - ``id``
      - ID reads 0x46530002 (block 0x4653, revision 2) at every alias of its address and after each reset
        alone. Writes with every strobe pattern get SLVERR and change neither ID nor CONTROL, AGE_TIMEOUT

@@ -3111,7 +3111,7 @@
   endtask
 
   // AGING TURNED OFF
-  // Three cases, each from a reset of both domains. +test=aging runs all three, or one with +case=N.
+  // Six cases, each from a reset of both domains. +test=aging runs them all, or one with +case=N.
   // The aging flows are TCP flows inserted by a SYN and probed with SYN and ACK, which never inserts
   // or deletes, so that only the sweep changes the FST while the probes run.
   header_t   age_flows[$];
@@ -3124,7 +3124,9 @@
     int only;
     only = 0;
     void'($value$plusargs("case=%d", only));
-    for (int number = 1; number <= 3; number++)
+    if (only < 0 || only > 6)
+      fail($sformatf("bench: no aging case %0d", only));
+    for (int number = 1; number <= 6; number++)
       if (only == 0 || only == number) begin
         int errors_before;
         wait_drain();
@@ -3134,7 +3136,10 @@
         case (number)
           1: aging_in_traffic();
           2: aging_sweep();
-          default: aging_write_in_flight();
+          3: aging_write_in_flight();
+          4: aging_wrapped();
+          5: aging_axil_reset();
+          default: aging_upper_bits();
         endcase
         wait_drain();
         $display("aging case %0d: %0d errors", number, errors - errors_before);
@@ -3159,25 +3164,29 @@
   task automatic insert_age_pairs(int pairs, bit [15:0] first_port);
     age_flows.delete();
     age_sets.delete();
-    for (int p = 0; p < pairs; p++) begin
-      header_t first;
-      header_t second;
-      int set;
-      first = header_in_free_set(make_header(reference_vpc[p % 2], 32'hAC90_0001 + 32'(p),
-                                             reference_prefix(p % 2) | 32'd20, 8'd6, 16'd0, 16'd443, TCP_SYN,
-                                             1'(p % 2), 32'h9000_0000 + 32'(p)), first_port + 16'(500 * p));
-      set = model.fst_set(first);
-      second = header_in_set(make_header(reference_vpc[1 - p % 2], 32'hAC90_0101 + 32'(p),
-                                         reference_prefix(1 - p % 2) | 32'd21, 8'd6, 16'd0, 16'd80, TCP_SYN,
-                                         1'(1 - p % 2), 32'h9000_0100 + 32'(p)), set, first_port + 16'(500 * p));
-      insert_flow(first);
-      insert_flow(second);
-      expect_that(model.fst_find(flow_key(first), 8'(set)) == 0 && model.fst_find(flow_key(second), 8'(set)) == 1,
-                  $sformatf("bench: FST set %0d does not hold the pair in ways 0 and 1", set));
-      age_flows.push_back(first);
-      age_flows.push_back(second);
-      age_sets.push_back(set);
-    end
+    for (int p = 0; p < pairs; p++)
+      insert_age_pair(p, first_port);
+  endtask
+
+  // Pair p goes into ways 0 and 1 of a free FST set at the current stamp, as flows 2p and 2p + 1.
+  task automatic insert_age_pair(int p, bit [15:0] first_port);
+    header_t first;
+    header_t second;
+    int set;
+    first = header_in_free_set(make_header(reference_vpc[p % 2], 32'hAC90_0001 + 32'(p),
+                                           reference_prefix(p % 2) | 32'd20, 8'd6, 16'd0, 16'd443, TCP_SYN,
+                                           1'(p % 2), 32'h9000_0000 + 32'(p)), first_port + 16'(500 * p));
+    set = model.fst_set(first);
+    second = header_in_set(make_header(reference_vpc[1 - p % 2], 32'hAC90_0101 + 32'(p),
+                                       reference_prefix(1 - p % 2) | 32'd21, 8'd6, 16'd0, 16'd80, TCP_SYN,
+                                       1'(1 - p % 2), 32'h9000_0100 + 32'(p)), set, first_port + 16'(500 * p));
+    insert_flow(first);
+    insert_flow(second);
+    expect_that(model.fst_find(flow_key(first), 8'(set)) == 0 && model.fst_find(flow_key(second), 8'(set)) == 1,
+                $sformatf("bench: FST set %0d does not hold the pair in ways 0 and 1", set));
+    age_flows.push_back(first);
+    age_flows.push_back(second);
+    age_sets.push_back(set);
   endtask
 
   task automatic prepare_age_walkers();
@@ -3613,4 +3622,312 @@
     expect_that(hits_after > 0, "case 3: no probe hit after AGE_TIMEOUT returned to 0");
     check_age_order("case 3");
     check_counters("case 3");
+  endtask
+
+  // Runs the age stamp with advance_stamp and adds the ticks that passed. A step of under 1000 cycles,
+  // at four cycles per tick, passes fewer than 256 ticks, so the difference of the stamps counts them all.
+  task automatic count_ticks(int cycles, inout int ticks);
+    bit [7:0] start_stamp;
+    longint start;
+    start_stamp = model.age_stamp;
+    start = cycle;
+    advance_stamp(cycles);
+    expect_that(cycle - start < 1000, $sformatf("bench: %0d cycles in one step of the age stamp", cycle - start));
+    ticks += int'(8'(model.age_stamp - start_stamp));
+  endtask
+
+  // Age modulo 256 of pair p, whose two ways share one stamp.
+  function automatic int pair_age(int p);
+    return int'(8'(model.age_stamp - model.fst_result[age_sets[p]][29:22]));
+  endfunction
+
+  // Outcomes of the probes of the listed pairs queued from index first up to index last.
+  function automatic void pair_tally(int pairs[$], int first, int last, output int hits, output int expired,
+                                     output int misses);
+    hits = 0;
+    expired = 0;
+    misses = 0;
+    for (int i = first; i < last && i < age_cookies.size(); i++) begin
+      entry_t entry;
+      bit listed;
+      if (age_flow_of[i] < 0 || !received.exists(int'(age_cookies[i])))
+        continue;
+      listed = 0;
+      foreach (pairs[p])
+        if (age_flow_of[i] / 2 == pairs[p])
+          listed = 1;
+      if (!listed)
+        continue;
+      entry = received[int'(age_cookies[i])];
+      if (entry.fst_hit)
+        hits++;
+      else if (entry.fst_expired)
+        expired++;
+      else
+        misses++;
+    end
+  endfunction
+
+  // One probe of each flow of the listed pairs, queued behind the headers already waiting.
+  task automatic probe_pairs(int pairs[$], output int hits, output int expired, output int misses);
+    int first;
+    first = age_cookies.size();
+    foreach (pairs[p])
+      for (int flow = 2 * pairs[p]; flow < 2 * pairs[p] + 2; flow++) begin
+        age_cookies.push_back(queue_header(age_probe(age_flows[flow])));
+        age_flow_of.push_back(flow);
+      end
+    wait_drain();
+    pair_tally(pairs, first, age_cookies.size(), hits, expired, misses);
+  endtask
+
+  // CASE 4: AGES MODULO 256 AFTER AGING WAS OFF FOR MORE THAN 256 TICKS
+  // Four pairs are inserted at four stamps while AGE_TIMEOUT is 0, pair 0 more than 256 ticks before
+  // the write that turns aging on again. The value written is the age of pair 2, which is then expired
+  // at the limit and pair 1 above it. Pair 0 is the oldest but has the smallest age modulo 256, so it
+  // hits with pair 3.
+  task automatic aging_wrapped();
+    int ticks;
+    int ages[4];
+    bit [7:0] timeout;
+    int kept[$];
+    int lost[$];
+    int marks[3];
+    int hits;
+    int expired;
+    int misses;
+    bit feeding;
+    bit [31:0] sweeps;
+
+    bring_up();
+    setup_reference(2);
+    write_register(REG_AGE_TIMEOUT, 32'd0);
+    model.age_timeout = 8'd0;
+    enable(1);
+    age_flows.delete();
+    age_sets.delete();
+
+    // four stamps, the first more than 256 ticks back
+    ticks = 0;
+    insert_age_pair(0, 16'd30000);
+    count_ticks(420, ticks);
+    insert_age_pair(1, 16'd30000);
+    count_ticks(380, ticks);
+    insert_age_pair(2, 16'd30000);
+    count_ticks(40, ticks);
+    insert_age_pair(3, 16'd30000);
+    count_ticks(280, ticks);
+    foreach (ages[p])
+      ages[p] = pair_age(p);
+    timeout = 8'(ages[2]);
+    $display("case 4: pair 0 inserted %0d ticks ago, ages modulo 256 %0d, %0d, %0d and %0d, AGE_TIMEOUT %0d", ticks,
+             ages[0], ages[1], ages[2], ages[3], timeout);
+    expect_that(ticks >= 256 && ticks < 512 && ages[0] == ticks - 256,
+                $sformatf("bench: case 4 pair 0 is %0d ticks old, age %0d", ticks, ages[0]));
+    expect_that(ages[0] < ages[3] && ages[3] < ages[2] && ages[2] < ages[1],
+                "bench: case 4 ages are not in the planned order");
+    kept = '{0, 3};
+    lost = '{1, 2};
+
+    // aging off: the sweep clears nothing and every pair hits
+    prepare_age_walkers();
+    wait_cycles(600);
+    read_counter(CNT_SWEEPS, sweeps);
+    expect_that(sweeps == 0, $sformatf("case 4: %0d ways swept while AGE_TIMEOUT was 0", sweeps));
+    read_back_sets(age_sets);
+
+    // aging on again in mid-traffic
+    feeding = 1;
+    fork
+      feed_age_probes(feeding);
+      begin
+        wait_cycles(200);
+        marks[0] = age_cookies.size() - send_queue.size();
+        sweep_may_clear = 1;
+        open_age_window(timeout);
+        write_register(REG_AGE_TIMEOUT, 32'(timeout));
+        marks[1] = age_cookies.size();
+        wait_cycles(400);
+        feeding = 0;
+      end
+    join
+    wait_drain();
+    marks[2] = age_cookies.size();
+    sweep_may_clear = 0;
+
+    pair_tally('{0, 1, 2, 3}, 0, marks[0], hits, expired, misses);
+    expect_that(hits > 0 && expired == 0 && misses == 0,
+                $sformatf("case 4: with AGE_TIMEOUT 0, %0d hits, %0d expired, %0d misses", hits, expired, misses));
+    pair_tally(kept, marks[1], marks[2], hits, expired, misses);
+    $display("case 4: after AGE_TIMEOUT %0d, pairs 0 and 3 %0d hits, %0d expired, %0d misses", timeout, hits, expired,
+             misses);
+    expect_that(hits > 0 && expired == 0 && misses == 0,
+                $sformatf("case 4: pairs 0 and 3, ages %0d and %0d, do not hit with AGE_TIMEOUT %0d", ages[0], ages[3],
+                          timeout));
+    foreach (lost[i]) begin
+      pair_tally('{lost[i]}, marks[1], marks[2], hits, expired, misses);
+      $display("case 4: after AGE_TIMEOUT %0d, pair %0d %0d hits, %0d expired, %0d misses", timeout, lost[i], hits,
+               expired, misses);
+      expect_that(hits == 0, $sformatf("case 4: pair %0d, age %0d, hits with AGE_TIMEOUT %0d", lost[i],
+                                       ages[lost[i]], timeout));
+    end
+    pair_tally(lost, marks[1], marks[2], hits, expired, misses);
+    expect_that(expired > 0, $sformatf("case 4: no probe of pairs 1 and 2 reports fst_expired with AGE_TIMEOUT %0d",
+                                       timeout));
+    check_age_order("case 4");
+
+    // the sweep clears pairs 1 and 2 and leaves the others, and FST_SWEEPS counts them from the write on
+    void'(model.fst_sweep());
+    wait_sweeps("case 4 sweep");
+    read_back_sets(age_sets);
+    expect_that(model.fst_valid_ways() == 4, "bench: case 4 sweep leaves other ways than pairs 0 and 3");
+    probe_pairs(kept, hits, expired, misses);
+    expect_that(hits == 4, $sformatf("case 4: %0d of 4 probes of pairs 0 and 3 hit after the sweep", hits));
+    probe_pairs(lost, hits, expired, misses);
+    expect_that(misses == 4, $sformatf("case 4: %0d of 4 probes of pairs 1 and 2 miss after the sweep", misses));
+    check_counters("case 4");
+  endtask
+
+  // CASE 5: AXI4-LITE RESET ALONE WITH AGING OFF
+  // The reset returns AGE_TIMEOUT to 120 while probes are in flight, so aging is on again. Four pairs
+  // older than 120 ticks are expired once CONTROL.ENABLE is set again, and two younger pairs still hit.
+  // The probes of the old pairs are queued during the reset and ENABLE is the first write after it, so
+  // that most of them reach the FST before the sweep reaches their sets.
+  task automatic aging_axil_reset();
+    int ticks;
+    int old_pairs[$];
+    int young_pairs[$];
+    int first;
+    int hits;
+    int expired;
+    int misses;
+    bit feeding;
+    bit [31:0] sweeps;
+
+    bring_up();
+    setup_reference(2);
+    write_register(REG_AGE_TIMEOUT, 32'd0);
+    model.age_timeout = 8'd0;
+    enable(1);
+    age_flows.delete();
+    age_sets.delete();
+    ticks = 0;
+    for (int p = 0; p < 4; p++) begin
+      insert_age_pair(p, 16'd26000);
+      old_pairs.push_back(p);
+    end
+    count_ticks(640, ticks);
+    for (int p = 4; p < 6; p++) begin
+      insert_age_pair(p, 16'd26000);
+      young_pairs.push_back(p);
+    end
+    count_ticks(40, ticks);
+    $display("case 5: pairs 0 to 3 %0d ticks old, pairs 4 and 5 %0d ticks old", pair_age(0), pair_age(4));
+    expect_that(pair_age(0) > int'(AGE_TIMEOUT_DEFAULT) && pair_age(4) < int'(AGE_TIMEOUT_DEFAULT),
+                "bench: case 5 ages do not straddle the default timeout");
+
+    // aging off: every pair hits and the sweep clears nothing
+    prepare_age_walkers();
+    probe_pairs(old_pairs, hits, expired, misses);
+    expect_that(hits == 8, $sformatf("case 5: %0d of 8 probes of the old pairs hit with AGE_TIMEOUT 0", hits));
+    read_counter(CNT_SWEEPS, sweeps);
+    expect_that(sweeps == 0, $sformatf("case 5: %0d ways swept while AGE_TIMEOUT was 0", sweeps));
+
+    // AXI4-Lite reset alone in mid-traffic
+    feeding = 1;
+    fork
+      feed_age_probes(feeding);
+      begin
+        wait_cycles(100);
+        sweep_may_clear = 1;
+        open_age_window(AGE_TIMEOUT_DEFAULT[7:0]);
+        @(negedge clk);
+        axil_rst_n = 1'b0;
+        feeding = 0;
+        expect_that(pending.size() > 0, "bench: case 5 has no lookup in flight at the AXI4-Lite reset");
+        wait_cycles(8);
+      end
+    join
+    first = age_cookies.size();
+    foreach (old_pairs[p])
+      for (int flow = 2 * old_pairs[p]; flow < 2 * old_pairs[p] + 2; flow++) begin
+        age_cookies.push_back(queue_header(age_probe(age_flows[flow])));
+        age_flow_of.push_back(flow);
+      end
+    axil_rst_n = 1'b1;
+    data_cache_reset();
+
+    // ENABLE set again by the first access after the reset
+    enable(1);
+    wait_drain();
+    model.age_timeout = AGE_TIMEOUT_DEFAULT[7:0];
+    pair_tally(old_pairs, first, age_cookies.size(), hits, expired, misses);
+    $display("case 5: after the reset, the old pairs %0d hits, %0d expired, %0d misses", hits, expired, misses);
+    expect_that(hits == 0 && expired > 0,
+                $sformatf("case 5: pairs %0d ticks old are not expired after the AXI4-Lite reset", pair_age(0)));
+    probe_pairs(young_pairs, hits, expired, misses);
+    expect_that(hits == 4, $sformatf("case 5: %0d of 4 probes of the young pairs hit after the reset", hits));
+    sweep_may_clear = 0;
+    check_age_order("case 5");
+
+    // registers after the reset, the age stamp kept
+    expect_register(REG_AGE_TIMEOUT, AGE_TIMEOUT_DEFAULT);
+    expect_register(REG_AGE_TICK, AGE_TICK_DEFAULT);
+    expect_register(REG_AGE_STAMP, {24'd0, model.age_stamp});
+
+    // the sweep clears the old pairs alone
+    void'(model.fst_sweep());
+    wait_sweeps("case 5 sweep");
+    read_back_sets(age_sets);
+    expect_that(model.fst_valid_ways() == 4, "bench: case 5 sweep leaves other ways than the young pairs");
+    probe_pairs(young_pairs, hits, expired, misses);
+    expect_that(hits == 4, $sformatf("case 5: %0d of 4 probes of the young pairs hit after the sweep", hits));
+    check_counters("case 5");
+  endtask
+
+  // CASE 6: AGE_TIMEOUT WRITTEN WITH 0x100
+  // Bits 31:8 are not stored, so the write reads back 0 and turns aging off. The entries grow older than
+  // the default timeout and still hit, and the default written back clears them.
+  task automatic aging_upper_bits();
+    int ticks;
+    int pairs[$];
+    int hits;
+    int expired;
+    int misses;
+    bit [31:0] sweeps;
+
+    bring_up();
+    setup_reference(2);
+    enable(1);
+    expect_register(REG_AGE_TIMEOUT, AGE_TIMEOUT_DEFAULT);
+    insert_age_pairs(3, 16'd40000);
+    foreach (age_sets[p])
+      pairs.push_back(p);
+
+    write_register(REG_AGE_TIMEOUT, 32'h0000_0100);
+    model.age_timeout = 8'd0;
+    expect_register(REG_AGE_TIMEOUT, 32'h0);
+    ticks = 0;
+    count_ticks(640, ticks);
+    $display("case 6: entries %0d ticks old", pair_age(0));
+    expect_that(pair_age(0) > int'(AGE_TIMEOUT_DEFAULT),
+                "bench: case 6 entries are not older than the default timeout");
+
+    // several sweep passes clear nothing, and every way hits
+    wait_cycles(600);
+    read_counter(CNT_SWEEPS, sweeps);
+    expect_that(sweeps == 0, $sformatf("case 6: %0d ways swept after AGE_TIMEOUT was written with 0x100", sweeps));
+    read_back_sets(age_sets);
+    probe_pairs(pairs, hits, expired, misses);
+    expect_that(hits == 6 && expired == 0 && misses == 0,
+                $sformatf("case 6: after a write of 0x100, %0d hits, %0d expired, %0d misses", hits, expired, misses));
+
+    // the default written back clears every pair
+    write_register(REG_AGE_TIMEOUT, AGE_TIMEOUT_DEFAULT);
+    model.age_timeout = AGE_TIMEOUT_DEFAULT[7:0];
+    void'(model.fst_sweep());
+    wait_sweeps("case 6 aging on");
+    foreach (age_sets[i])
+      expect_fst_empty_set(age_sets[i]);
+    check_counters("case 6");
   endtask
