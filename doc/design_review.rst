@@ -284,3 +284,7 @@ longer expires every entry, and which of ``fst_expired`` and ``fst_stale`` a pro
 ways disagree is unchanged from release 1.1. The reviewer also asked for the RTL change as a patch and
 for a separate sign-off configuration. Both were not followed: the RTL is the block's source, and the
 one configuration holds the ``[frozen]`` section of the release.
+
+After the review, the FST terms of the patch were changed from a NAND2 and an inverter to one AO22 each,
+for timing (``doc/metal_eco.rst``). The functions are those the reviewer worked, and the ``equiv`` check
+proves them.
