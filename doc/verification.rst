@@ -65,29 +65,30 @@ Runs
    * - ``aging``
      - AGE_TIMEOUT of 0, in six cases (``+case=N`` for one). The flows are TCP flows in both ways of
        their sets, inserted by a SYN and probed with SYN and ACK, which neither inserts nor deletes, with
-       walks of other flows between the probes. Case 1: the value goes from 16 to 0 in mid-traffic and the
-       entries grow to 152 ticks, older than the default, and still hit, with FST_SWEEPS at 0. The default
-       written back expires them for every probe taken after the write, and 0 written again 250 cycles
-       later lets the ways that the sweep has not reached hit again. Case 2: with the value at 0 the sweep
-       clears only ways of the older generation, in whole sets and in sets written by TABLE_CMD with one
-       way of each generation, checked by FST_SWEEPS and by TABLE_CMD reads of every row. The current
-       ways, 132 ticks old or more, hit. An insert into a full set replaces the older way, and the default
-       then clears every old way. Case 3: entries 42 ticks old meet writes of 16 and back to 0 at eight
-       offsets from the start of the probes. Each probe must match the old or the new value, every header
-       taken from the ``clk`` edge at which ``bvalid`` rises (one edge before the bench sees ``bvalid``
-       high) must match the new one, and a set whose two ways share a stamp must lose both or neither.
-       Case 4: four pairs are inserted at four stamps with the value at 0, the first 288 ticks before the
-       write that turns aging on again, so their ages modulo 256 are 32, 181, 84 and 72. The value
-       written is 84 in mid-traffic. The pairs aged 32 and 72 hit, the pairs aged 84 and 181 never hit and
-       are expired until the sweep clears them, and the sweep leaves the other two. Case 5: an AXI4-Lite
-       reset alone in mid-traffic returns the value from 0 to 120. CONTROL.ENABLE is set by the first
-       write after the reset, then four pairs 174 ticks old are expired and two pairs 12 ticks old hit,
-       and the sweep clears the old pairs alone. Case 6: a write of 0x100 reads back 0, and entries 162
-       ticks old then hit with FST_SWEEPS at 0 until the default is written back. Each of the six cases
-       fails on the RTL of release 1.1, in which a value of 0 expires every entry. Case 1 depends on the
-       sweep's position: at ``+seed=3``, ``4`` and ``5`` the sweep clears every set within the 250 cycles,
-       no way is left to hit again and the case fails on the release 1.2 RTL too. The run uses seed 1,
-       where it passes, and the weakness is listed here rather than hidden by a new seed
+       walks of other flows between the probes. Case 1: four pairs are placed in sets 64 apart, the value
+       goes from 16 to 0 in mid-traffic and the entries grow to 152 ticks, older than the default, and
+       still hit, with FST_SWEEPS at 0. The default written back expires them for every probe taken after
+       the write. FST_SWEEPS is then polled, and 0 is written again as soon as it shows the first clear.
+       The sweep visits at most one set per cycle, and the bench checks that the write of 0 ends within
+       128 cycles of the last read of 0, so at least one pair set is never visited under the default. At
+       least one way must be left, and each way left must hit at every probe after the write. Case 2: with
+       the value at 0 the sweep clears only ways of the older generation, in whole sets and in sets
+       written by TABLE_CMD with one way of each generation, checked by FST_SWEEPS and by TABLE_CMD reads
+       of every row. The current ways, 132 ticks old or more, hit. An insert into a full set replaces the
+       older way, and the default then clears every old way. Case 3: entries 42 ticks old meet writes of
+       16 and back to 0 at eight offsets from the start of the probes. Each probe must match the old or
+       the new value, every header taken from the ``clk`` edge at which ``bvalid`` rises (one edge before
+       the bench sees ``bvalid`` high) must match the new one, and a set whose two ways share a stamp must
+       lose both or neither. Case 4: four pairs are inserted at four stamps with the value at 0, the first
+       288 ticks before the write that turns aging on again, so their ages modulo 256 are 32, 181, 84 and
+       72. The value written is 84 in mid-traffic. The pairs aged 32 and 72 hit, the pairs aged 84 and 181
+       never hit and are expired until the sweep clears them, and the sweep leaves the other two. Case 5:
+       an AXI4-Lite reset alone in mid-traffic returns the value from 0 to 120. CONTROL.ENABLE is set by
+       the first write after the reset, then four pairs 174 ticks old are expired and two pairs 12 ticks
+       old hit, and the sweep clears the old pairs alone. Case 6: a write of 0x100 reads back 0, and
+       entries 162 ticks old then hit with FST_SWEEPS at 0 until the default is written back. Each of the
+       six cases fails on the RTL of release 1.1, in which a value of 0 expires every entry. Case 1 alone
+       also passes at ``+seed=1`` to ``12`` (outside the sign-off list), with one pair set cleared at each
    * - ``id``
      - ID reads 0x46530002 (block 0x4653, revision 2) at every alias of its address and after each reset
        alone. Writes with every strobe pattern get SLVERR and change neither ID nor CONTROL, AGE_TIMEOUT

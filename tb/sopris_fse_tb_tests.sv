@@ -3309,11 +3309,31 @@
         table_read(t, sets[i], data);
   endtask
 
+  // Pair p goes into ways 0 and 1 of the given free FST set, as flows 2p and 2p + 1.
+  task automatic insert_age_pair_at(int p, int set, bit [15:0] first_port);
+    header_t first;
+    header_t second;
+    first = header_in_set(make_header(reference_vpc[p % 2], 32'hAC90_0001 + 32'(p),
+                                      reference_prefix(p % 2) | 32'd20, 8'd6, 16'd0, 16'd443, TCP_SYN,
+                                      1'(p % 2), 32'h9000_0000 + 32'(p)), set, first_port + 16'(500 * p));
+    second = header_in_set(make_header(reference_vpc[1 - p % 2], 32'hAC90_0101 + 32'(p),
+                                       reference_prefix(1 - p % 2) | 32'd21, 8'd6, 16'd0, 16'd80, TCP_SYN,
+                                       1'(1 - p % 2), 32'h9000_0100 + 32'(p)), set, first_port + 16'(500 * p));
+    insert_flow(first);
+    insert_flow(second);
+    expect_that(model.fst_find(flow_key(first), 8'(set)) == 0 && model.fst_find(flow_key(second), 8'(set)) == 1,
+                $sformatf("bench: FST set %0d does not hold the pair in ways 0 and 1", set));
+    age_flows.push_back(first);
+    age_flows.push_back(second);
+    age_sets.push_back(set);
+  endtask
+
   // CASE 1: AGING TURNED OFF AND ON AGAIN IN MID-TRAFFIC
   // The entries grow older than the default timeout while AGE_TIMEOUT is 0 and hit throughout. The
-  // default written back expires them at once. Written 0 again before the sweep has reached every set,
-  // it lets the ways that are left hit again.
+  // default written back expires them at once. Written 0 again as soon as the sweep has cleared its
+  // first pair set, it lets every way that is left hit again.
   task automatic aging_in_traffic();
+    localparam int SET_SPACING = 64;   // between the four pair sets
     bit feeding;
     int marks[5];
     int hits;
@@ -3321,13 +3341,22 @@
     int misses;
     bit [31:0] sweeps;
     bit [7:0] insert_stamp;
+    int first_set;
+    int polls;
+    longint polled;
+    longint last_empty;
+    longint default_cycles;
 
     bring_up();
     setup_reference(2);
     write_register(REG_AGE_TIMEOUT, 32'd16);
     model.age_timeout = 8'd16;
     enable(1);
-    insert_age_pairs(4, 16'd1000);
+    age_flows.delete();
+    age_sets.delete();
+    first_set = random_below(SET_SPACING);
+    for (int p = 0; p < 4; p++)
+      insert_age_pair_at(p, first_set + SET_SPACING * p, 16'd1000);
     prepare_age_walkers();
     insert_stamp = model.age_stamp;
 
@@ -3349,14 +3378,25 @@
         wait_cycles(40);
 
         sweep_may_clear = 1;
+        last_empty = cycle;
         open_age_window(AGE_TIMEOUT_DEFAULT[7:0]);
         write_register(REG_AGE_TIMEOUT, AGE_TIMEOUT_DEFAULT);
         marks[2] = age_cookies.size();
         wait_cycles(40);
         marks[3] = age_cookies.size();
-        wait_cycles(250);
+
+        // 0 again after the first clear
+        polls = 0;
+        do begin
+          polled = cycle;
+          read_counter(CNT_SWEEPS, sweeps);
+          if (sweeps == 0)
+            last_empty = polled;
+          polls++;
+        end while (sweeps == 0 && polls < 200);
         open_age_window(8'd0);
         write_register(REG_AGE_TIMEOUT, 32'd0);
+        default_cycles = cycle - last_empty;
         marks[4] = age_cookies.size();
         wait_cycles(1500);
         feeding = 0;
@@ -3365,6 +3405,16 @@
     wait_drain();
     take_sweep_clears("case 1");
     sweep_may_clear = 0;
+
+    // The sweep visits at most one set per cycle and the pair sets lie 64 apart, so with 0 in force
+    // again within 128 cycles of the last read of FST_SWEEPS at 0, at least one pair set is never visited
+    // under the default.
+    expect_that(sweeps != 0, $sformatf("case 1: the sweep clears no pair set with AGE_TIMEOUT %0d", AGE_TIMEOUT_DEFAULT));
+    expect_that(default_cycles < 2 * SET_SPACING,
+                $sformatf("bench: case 1 writes 0 again %0d cycles after FST_SWEEPS last read 0", default_cycles));
+    expect_that(model.fst_valid_ways() > 0, "case 1: the sweep leaves no way to hit again with AGE_TIMEOUT 0");
+    $display("case 1: pair sets %p, 0 written again %0d cycles after FST_SWEEPS last read 0, %0d ways swept",
+             age_sets, default_cycles, age_flows.size() - model.fst_valid_ways());
 
     age_tally(marks[0], marks[1], hits, expired, misses);
     expect_that(hits > 0 && expired == 0 && misses == 0,
@@ -3378,6 +3428,26 @@
     $display("case 1: after AGE_TIMEOUT 0 again, %0d hits, %0d expired, %0d misses, %0d of %0d ways left", hits,
              expired, misses, model.fst_valid_ways(), age_flows.size());
     expect_that(expired == 0 && hits > 0, "case 1: the ways left do not hit again with AGE_TIMEOUT 0");
+    for (int f = 0; f < age_flows.size(); f++)
+      if (model.fst_find(flow_key(age_flows[f]), 8'(age_sets[f / 2])) >= 0) begin
+        int flow_hits;
+        int flow_others;
+        flow_hits = 0;
+        flow_others = 0;
+        for (int i = marks[4]; i < age_cookies.size(); i++) begin
+          entry_t entry;
+          if (age_flow_of[i] != f || !received.exists(int'(age_cookies[i])))
+            continue;
+          entry = received[int'(age_cookies[i])];
+          if (entry.fst_hit)
+            flow_hits++;
+          else
+            flow_others++;
+        end
+        expect_that(flow_hits > 0 && flow_others == 0,
+                    $sformatf("case 1: flow %0d, left in FST set %0d, has %0d hits and %0d other outcomes with AGE_TIMEOUT 0 again",
+                              f, age_sets[f / 2], flow_hits, flow_others));
+      end
     check_age_order("case 1");
 
     // aging stays off with every way the model now knows
