@@ -94,6 +94,13 @@ Runs
        alone. Writes with every strobe pattern get SLVERR and change neither ID nor CONTROL, AGE_TIMEOUT
        and TABLE_ADDR
 
+The release 1.2 runs were tried on release 1.1's RTL and netlists, with the bench of commit 95a7e61 in
+a checkout whose ``rtl/`` came from bdc3bad. On the RTL, ``aging``, ``id``, ``axil`` and ``reset_axil``
+fail (the last two read the old ID) and the other runs pass. The sign-off tool's gatesim on run 13's
+synthesised and final netlists gives the same four failures from every start (16 of 24 runs pass). The
+full ``aging`` run stops at its error limit in case 1, so each case was also run alone on the final
+netlist, from a random and from an all-ones start: all six fail (41, 41, 9, 41, 41 and 11 errors).
+
 Every run also checks the stream and AXI4-Lite handshake rules, ``hdr_ready`` and ``flow_valid`` during
 resets, and that the AXI4-Lite outputs change only on ``axil_clk`` edges. From the first edge that samples
 both resets low, it checks through ``axil_phase`` that every ``axil_clk`` edge comes two ``clk`` periods
