@@ -181,7 +181,9 @@ BASE_STAMP := build/base/build/stamps/eco.sha
 
 .PHONY: metal-eco metal-eco-check metal-eco-check-selftest metal-eco-timing release-1.2
 
-metal-eco: base synth
+# Later steps of make release-1.2 set RELEASE_INPUTS_BUILT, so that the base and synthesis are not
+# visited again while other makes read their files.
+metal-eco: $(if $(RELEASE_INPUTS_BUILT),,base synth)
 	@mkdir -p $(METAL_ECO_DIR) $(LOGS)
 	$(STAGE) metal-eco-points -i $(BASE_STAMP) -i eco/find_points.py -i eco/netlist_sim.py \
 	  -o $(METAL_ECO_DIR)/points.tcl -- \
@@ -225,13 +227,17 @@ metal-eco-timing: final
 	  FSE_REPORT=$(METAL_ECO_DIR)/timing_$(side)_$(corner).txt \
 	  openroad -threads $(THREADS) -no_init -no_splash -exit eco/timing.tcl$(newline)))
 
+# The reports beside the sign-off run read only finished views and databases.
+RELEASE_MAKE = $(MAKE) --no-print-directory FINAL_STAGE=metal-eco ROUTE_THREADS=10
+
 release-1.2:
 	status=0; \
-	  $(MAKE) --no-print-directory metal-eco-check metal-eco-check-selftest FINAL_STAGE=metal-eco \
-	    ROUTE_THREADS=10 || status=1; \
-	  $(MAKE) --no-print-directory signoff FINAL_STAGE=metal-eco ROUTE_THREADS=10 || status=1; \
-	  $(MAKE) --no-print-directory metal-eco-timing views-compare views-compare-top FINAL_STAGE=metal-eco \
-	    ROUTE_THREADS=10 || status=1; \
+	  $(RELEASE_MAKE) metal-eco-check metal-eco-check-selftest || status=1; \
+	  $(RELEASE_MAKE) gds views RELEASE_INPUTS_BUILT=1 || status=1; \
+	  $(RELEASE_MAKE) metal-eco-timing views-compare views-compare-top RELEASE_INPUTS_BUILT=1 \
+	    > $(METAL_ECO_DIR)/reports.log 2>&1 & reports=$$!; \
+	  $(RELEASE_MAKE) signoff RELEASE_INPUTS_BUILT=1 || status=1; \
+	  wait $$reports || { status=1; echo "release-1.2: reports failed, see $(METAL_ECO_DIR)/reports.log"; }; \
 	  exit $$status
 
 # SIGN-OFF
