@@ -79,8 +79,12 @@ proc net_driver { net } {
   return NULL
 }
 
-# The database keeps a bus bit's brackets escaped in a name.
+# The database keeps a bus bit's brackets escaped in a name. The router's messages print them
+# escaped already.
 proc db_name { name } {
+  if { [string first "\\\[" $name] >= 0 } {
+    return $name
+  }
   return [string map {[ \\[ ] \\]} $name]
 }
 
