@@ -195,9 +195,16 @@ metal-eco: $(if $(RELEASE_INPUTS_BUILT),,base synth)
 	  env FSE_PLATFORM_DIR=$(PLATFORM_DIR) FSE_OUT=$(DESIGN_BUILD) FSE_SDC=$(CURDIR)/$(FUNC_SDC) \
 	  ASAP7_USE_VT="LVT RVT" FSE_BASE_DB=$(BASE_BUILD)/6_final.odb FSE_POINTS=$(METAL_ECO_DIR)/points.tcl \
 	  openroad -threads $(ROUTE_THREADS) -no_init -no_splash -exit -log $(LOGS)/6_metal_eco.log eco/metal_eco.tcl
+	$(STAGE) metal-eco-clean -i build/stamps/metal-eco.sha -i eco/metal_eco_clean.tcl -i flow/corners.tcl \
+	  -i flow/summary.tcl -i $(FUNC_SDC) \
+	  -o $(DESIGN_BUILD)/6_final.odb -o $(DESIGN_BUILD)/6_final.def -o $(DESIGN_BUILD)/6_final.v -- \
+	  env FSE_PLATFORM_DIR=$(PLATFORM_DIR) FSE_OUT=$(DESIGN_BUILD) FSE_SDC=$(CURDIR)/$(FUNC_SDC) \
+	  ASAP7_USE_VT="LVT RVT" \
+	  openroad -threads $(ROUTE_THREADS) -no_init -no_splash -exit -log $(LOGS)/6_metal_eco_clean.log \
+	  eco/metal_eco_clean.tcl
 
 metal-eco-check: metal-eco
-	$(STAGE) metal-eco-check -i build/stamps/metal-eco.sha -i build/stamps/synth.sha -i eco/check_patch.py \
+	$(STAGE) metal-eco-check -i build/stamps/metal-eco-clean.sha -i build/stamps/synth.sha -i eco/check_patch.py \
 	  -i eco/netlist_sim.py -o $(METAL_ECO_DIR)/check_patch.txt -- \
 	  python3 eco/check_patch.py $(DESIGN_BUILD)/6_final.v $(SYNTH_NETLIST) $(PLATFORM_DIR) \
 	  $(METAL_ECO_DIR)/check_patch.txt

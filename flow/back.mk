@@ -41,23 +41,24 @@ route: cts
 # metal-only ECO of a release (FINAL_STAGE=metal-eco) write the same final database, so each
 # removes the other's stamp.
 FINAL_STAGE ?= eco
+FINAL_STAMP = build/stamps/$(if $(filter metal-eco,$(FINAL_STAGE)),metal-eco-clean,$(FINAL_STAGE)).sha
 
 eco: route
-	rm -f build/stamps/metal-eco.sha
+	rm -f build/stamps/metal-eco.sha build/stamps/metal-eco-clean.sha
 	$(STAGE) eco -i build/stamps/route-spef.sha -i flow/eco.tcl -i flow/clock_trim.tcl -i flow/fill.tcl $(BACK_COMMON) \
 	  -o $(DESIGN_BUILD)/6_final.odb -o $(DESIGN_BUILD)/6_final.def -o $(DESIGN_BUILD)/6_final.v -- \
 	  $(BACK_ENV) FSE_SPEF=$(DESIGN_BUILD)/5_route.spef FSE_ECO_ROUND=$(ECO_ROUND) \
 	  openroad -threads $(ROUTE_THREADS) -no_init -no_splash -exit -log $(BACK_LOGS)/6_eco.log flow/eco.tcl
 
 final: $(FINAL_STAGE)
-	$(STAGE) final-spef -i build/stamps/$(FINAL_STAGE).sha -i flow/extract.tcl \
+	$(STAGE) final-spef -i $(FINAL_STAMP) -i flow/extract.tcl \
 	  -o $(DESIGN_BUILD)/6_final.spef -- \
 	  env FSE_PLATFORM_DIR=$(PLATFORM_DIR) FSE_DB=$(DESIGN_BUILD)/6_final.odb FSE_SPEF=$(DESIGN_BUILD)/6_final.spef \
 	  $(BACK_OPENROAD) -log $(BACK_LOGS)/6_final_spef.log flow/extract.tcl
 	$(MAKE) --no-print-directory check-slvt SLVT_INPUTS="$(DESIGN_BUILD)/6_final.odb $(DESIGN_BUILD)/6_final.v"
 
 gds: final
-	$(STAGE) gds -i build/stamps/$(FINAL_STAGE).sha -i scripts/gds.py \
+	$(STAGE) gds -i $(FINAL_STAMP) -i scripts/gds.py \
 	  -o $(DESIGN_BUILD)/6_final.gds -- \
 	  $(PYTHON_EXE) scripts/gds.py --def $(DESIGN_BUILD)/6_final.def --gds $(DESIGN_BUILD)/6_final.gds \
 	  --platform $(PLATFORM_DIR) --flow-home $(FLOW_HOME)
