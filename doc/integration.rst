@@ -26,6 +26,14 @@ passing. The sign-off run inside ``make signoff`` had passed 29 checks and faile
 the cell area of the spare cells against release 1.0's recorded figures, and the record was renewed
 before the release run.
 
+Release 1.2 keeps release 1.1's cells, places, pins, outline and grid, and changes only wiring on M1
+to M7 and the vias between them (*Release 1.2 metal-only change*). For the top, the block reads ID
+0x46530002 and treats an AGE_TIMEOUT of 0 as aging off (interface document, Registers). Every view is
+written again from the ECO database by ``make release-1.2`` (run 15, ``runs/10-release-1.2.rst``),
+with the Liberty models' data transitions indexed from 5 to 320 ps. The four spare flops of cluster 0
+hang on ``clknet_4_1__leaf_axil_clk_regs`` in release 1.2. The tables below keep run 13's figures
+unless they name run 15. Release 1.2's own figures are in its run record.
+
 Views
 -----
 

@@ -114,6 +114,12 @@ route and runs the detailed router with the flow's settings. A pin without an ac
 gets its net's wires destroyed and the route repeated, at most twice. The script fails if any cell's
 master, place or orientation differs from the base, or if a net is left unrouted.
 
+The router does not stay near the patch. Each call works through the whole block in its first
+iteration and takes about 30 minutes on 10 threads, with 25 GB, the same as the flow's full route. In
+run 15 the first call stopped in its third iteration with DRT-1231 on
+``u_ctx_store.context_bucket_index[205]$_DFFE_PP_/SI``, a scan input on a net that the patch does not
+touch, and the second call, with that net's wires destroyed too, finished.
+
 Timing of the new logic
 -----------------------
 

@@ -46,3 +46,36 @@ database, since its layout is run 13's.
 
 Scratch sessions that developed the ECO ran beside it, among them an ECO detailed route on run 13's
 database that was stopped after 11 minutes at 23 GB, so that two routers would not share the memory.
+
+Run 15: release 1.2
+-------------------
+
+``make release-1.2`` started at 20:13 at commit 9b21295 on run 14's build folder (every base stage
+up to date by content). The ECO's points and patch were as in the trials on run 13's database:
+
+.. code-block:: text
+
+    find_points: way 0 expired + _23685_
+    find_points: way 1 expired - _35112_
+    find_points: read_word[13:2] zero - _27894_, read_execute _27890_
+    find_points: 17 gates, 4 moves
+
+``eco/metal_eco.tcl`` took 17 spares (9 NAND2, 3 NOR2, 3 AO22, 2 INV in clusters 8, 9, 11, 12 and 45),
+moved the clock pins of the four flops of spare cluster 0 from ``clknet_4_2__leaf_axil_clk_regs`` to
+``clknet_4_1__leaf_axil_clk_regs`` (their leaf driver 31.7 to 35.7 um away instead of 51.1 to 55.1 um)
+and destroyed the wires of 40 nets. The table of spares used is
+``build/sopris_fse/metal_eco_spares.txt``; its rows are in ``doc/metal_eco.rst``.
+
+Three attempts were needed:
+
+- At 9b21295 the detailed route stopped after 30 minutes with DRT-1231 on
+  ``u_ctx_store.context_bucket_index[205]$_DFFE_PP_/SI``, and the script's retry could not find that
+  pin, because the router prints the brackets escaped already. Fixed in 5dd0dda.
+- At 5dd0dda the route stopped at the same pin, the retry destroyed that net's wires, and the second
+  route ended after 64 iterations with 19 router markers: three shorts (``clknet_4_2__leaf_axil_clk_regs``
+  and ``_00149_`` against VDD on M4, ``eco_timeout_zero_high`` against ``_37564_`` on M2) and 16
+  spacing marks between clock trunk nets (``axil_clk``, ``clk_pin_root_net``, ``clknet_0_axil_clk_regs``
+  and others, which carry a double-spacing rule) and the rails on M1 and M2. The count stayed at 19
+  from the 3rd iteration to the 64th.
+- At 1e61fe8 ``eco/metal_eco_clean.tcl`` routes every signal net again from the global route's guides,
+  as the flow's ECO round does, when the incremental route leaves markers.
