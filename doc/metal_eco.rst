@@ -118,7 +118,10 @@ The router does not stay near the patch. Each call works through the whole block
 iteration and takes about 30 minutes on 10 threads, with 25 GB, the same as the flow's full route. In
 run 15 the first call stopped in its third iteration with DRT-1231 on
 ``u_ctx_store.context_bucket_index[205]$_DFFE_PP_/SI``, a scan input on a net that the patch does not
-touch, and the second call, with that net's wires destroyed too, finished.
+touch. The second call, with that net's wires destroyed too, ended with 19 markers after 64
+iterations, on rerouted nets and on clock trunks beside the rails. ``eco/metal_eco_clean.tcl`` then
+destroyed every signal wire and routed from the guides, as the flow's ECO round does, and ended with 0
+markers in 48 minutes. The cells are as in the base after both steps, which the scripts check.
 
 Timing of the new logic
 -----------------------

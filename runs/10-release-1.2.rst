@@ -79,3 +79,9 @@ Three attempts were needed:
   from the 3rd iteration to the 64th.
 - At 1e61fe8 ``eco/metal_eco_clean.tcl`` routes every signal net again from the global route's guides,
   as the flow's ECO round does, when the incremental route leaves markers.
+
+The full route at 1e61fe8 ended with 0 router markers and no antenna violation, in 47.8 minutes
+(peak 25.5 GB), like the ECO round of run 14 (13,586, 2,070, 1,321, 18, 0 there; here 2,168 after the
+second iteration and 1,333 after the third). ``eco/check_patch.py`` then passed on the final netlist (0
+of 9,839 points differ) and its selftest failed the base's netlist and a missing one as it must. No
+cell differs from the base, and the final netlist holds no SLVT cell (163,482 instances).
