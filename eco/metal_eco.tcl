@@ -151,6 +151,73 @@ foreach move $eco_moves {
   }
 }
 
+proc mean_point { points } {
+  set x 0
+  set y 0
+  foreach point $points {
+    lassign $point px py
+    set x [expr { $x + $px }]
+    set y [expr { $y + $py }]
+  }
+  return [list [expr { $x / [llength $points] }] [expr { $y / [llength $points] }]]
+}
+
+# FANOUT SPLIT
+# An x1 spare that takes over many loads is slow: in run 15 one AO22 drove 13 loads of way 0's
+# comparison with a 210 ps edge and missed setup at SS by 10.6 ps. A gate with more than six loads is
+# therefore doubled, and the loads are split in two groups by place, each copy taking one.
+set split_limit 6
+foreach name $gate_names {
+  if { ![info exists moved_loads($name)] || [llength $moved_loads($name)] <= $split_limit } {
+    continue
+  }
+  set points {}
+  foreach iterm $moved_loads($name) {
+    lappend points [iterm_center $iterm]
+  }
+  # Two means, seeded with the two loads farthest apart along the longer side of their box.
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1 }]
+  set order [lsort -integer -indices [lmap point $points { lindex $point $axis }]]
+  set centres [list [lindex $points [lindex $order 0]] [lindex $points [lindex $order end]]]
+  for { set round 0 } { $round < 10 } { incr round } {
+    set groups {{} {}}
+    foreach point $points index [lsearch -all $points *] {
+      set best 0
+      set best_distance ""
+      foreach centre $centres side {0 1} {
+        set distance [expr { abs([lindex $point 0] - [lindex $centre 0]) + abs([lindex $point 1] - [lindex $centre 1]) }]
+        if { $best_distance eq "" || $distance < $best_distance } {
+          set best $side
+          set best_distance $distance
+        }
+      }
+      lset groups $best [concat [lindex $groups $best] $index]
+    }
+    if { [llength [lindex $groups 0]] == 0 || [llength [lindex $groups 1]] == 0 } {
+      set half [expr { [llength $order] / 2 }]
+      set groups [list [lrange $order 0 [expr { $half - 1 }]] [lrange $order $half end]]
+      break
+    }
+    set centres [lmap group $groups { mean_point [lmap index $group { lindex $points $index }] }]
+  }
+  set copy ${name}_b
+  set kind_of($copy) $kind_of($name)
+  set inputs_of($copy) $inputs_of($name)
+  set function_of($copy) $function_of($name)
+  set loads $moved_loads($name)
+  set moved_loads($name) [lmap index [lindex $groups 0] { lindex $loads $index }]
+  set moved_loads($copy) [lmap index [lindex $groups 1] { lindex $loads $index }]
+  foreach gate [list $name $copy] {
+    set anchor_points($gate) [lmap iterm $moved_loads($gate) { iterm_center $iterm }]
+  }
+  set position [lsearch -exact $gate_names $name]
+  set gate_names [linsert $gate_names [expr { $position + 1 }] $copy]
+  summary "gate %s split: %d and %d loads" $name [llength $moved_loads($name)] [llength $moved_loads($copy)]
+}
+
 # SPARE FLOP CLOCK PINS
 # A spare flop far from its leaf's driver makes the slowest clock pin of the block. Such a flop goes
 # to the leaf of the same clock whose driver is nearest, when that driver is at least 10 um nearer.
@@ -215,17 +282,6 @@ foreach name $gate_names {
       lappend anchor_points($name) [iterm_center $driver]
     }
   }
-}
-
-proc mean_point { points } {
-  set x 0
-  set y 0
-  foreach point $points {
-    lassign $point px py
-    set x [expr { $x + $px }]
-    set y [expr { $y + $py }]
-  }
-  return [list [expr { $x / [llength $points] }] [expr { $y / [llength $points] }]]
 }
 
 # SPARE CHOICE
