@@ -44,9 +44,10 @@ SDFH flop, so the patch on the functional D pin leaves shift alone.
    * - ``timeout_zero``
      - AO22
      - AGE_TIMEOUT is 0, as an AND with one pair left on the tie net
-   * - ``expired_0_*``
+   * - ``expired_0_*`` (and ``_b``)
      - AO22
-     - Way 0's comparison AND ``aging_on``, driving every load of the comparison
+     - Way 0's comparison AND ``aging_on``, two copies, each driving one group of the comparison's
+       13 loads
    * - ``expired_1_*``
      - AO22
      - Way 1's inverted comparison OR ``timeout_zero`` (both pairs doubled), driving every load of it
@@ -66,10 +67,14 @@ SDFH flop, so the patch on the functional D pin leaves shift alone.
      - INV, NAND2
      - New next state of ``axil_rdata[1]``
 
-That is 17 gates: 9 NAND2, 3 NOR2, 3 AO22 and 2 INV on release 1.1's netlist. No spare flop is used, so
+That is 18 gates: 9 NAND2, 3 NOR2, 4 AO22 and 2 INV on release 1.1's netlist. No spare flop is used, so
 the scan chains are unchanged. The FST terms use an AO22 each, one stage, because a NAND2 and an
 inverter in their place cost 29 ps more on way 0's path at SS in a trial on release 1.1's database
-(global-route estimate, 122.1 against 150.7 ps).
+(global-route estimate, 122.1 against 150.7 ps). A gate that takes over more than six loads is doubled,
+and the loads are split in two groups by place (two means on the load positions), because one x1
+spare is too weak for them: in run 15 a single AO22 drove all 13 loads of way 0's comparison with
+13.4 fF and a 210 ps edge, and ``fst_probe_ready`` missed setup at SS by 10.6 ps. With the split (4
+and 9 loads) the same path gains 58 ps at the global-route estimate.
 
 Each net that the script finds comes in one polarity (way 0's comparison true, way 1's inverted, the
 decode of ``read_word[13:2]`` inverted, ``read_execute`` true on release 1.1). The FST gate is an AND
@@ -131,6 +136,8 @@ it. Its paths into the FST have one ``clk`` period, as before, since the SDC hol
 the two clocks. The gated terms add two gates and the wire to the spares to the FST's stage-2 paths from
 the read row to the probe result, the sweep clear and the route pointer, which had 114.0 ps of setup
 slack through way 0's comparison and 134.0 ps through way 1's at SS in release 1.1 (run 13, extracted).
+With one AO22 for way 0 (run 15) the worst of them fell to -10.6 ps and ``s3_write`` from 133.8 to
+17.9 ps, which the fanout split above answers.
 The ID read adds two gates to the paths into ``axil_rdata[1:0]``, which start at core and AXI4-Lite
 registers and had 312.0 and 493.8 ps of setup slack. The added gates lengthen paths, but the rerouted
 nets around them can change other paths in either direction, so ``make metal-eco-timing`` reports setup

@@ -85,3 +85,45 @@ The full route at 1e61fe8 ended with 0 router markers and no antenna violation, 
 second iteration and 1,333 after the third). ``eco/check_patch.py`` then passed on the final netlist (0
 of 9,839 points differ) and its selftest failed the base's netlist and a missing one as it must. No
 cell differs from the base, and the final netlist holds no SLVT cell (163,482 instances).
+
+The GDS, the views with their read-back, and the project's own checks then passed on run 15's
+database: the clock tree at every corner (core_clk insertion 334.9 ps and skew 64.0, 55.2 and 50.2 ps
+at SS, TT and FF; axil_clk 278.9 and 17.5 ps), the spare check with 17 spares used and every kind of
+free spare within 26.1 um of every point (NAND2 the farthest, at 21.7, 82.7 um; no point beyond
+30 um), scan shift 16 of 16 on the base's chains, the four-state reset check 3 of 3 on the RTL and on
+the ECO netlist, and the SLVT check (0 of 163,482).
+
+The timing of the changed paths (``make metal-eco-timing``, plain OpenSTA, one corner a session, 612
+endpoints of the patch's nets and of the two rewired clock leaves) shows the miss:
+
+.. list-table:: Changed paths, worst slack in ps, run 14 (base) against run 15
+   :header-rows: 1
+
+   * - Check
+     - Base
+     - Run 15
+   * - Setup at SS, ``fst_probe_ready``
+     - +114.0
+     - -10.6
+   * - Setup at SS, ``s3_write``
+     - +133.8
+     - +17.9
+   * - Hold at SS, TT and FF, changed endpoints
+     - +43.7, +27.1 and +16.8
+     - +43.9, +26.0 and +13.5
+   * - Hold at SS, TT and FF, whole block
+     - +34.1, +7.4 and +7.6
+     - +34.0, +7.6 and +8.6
+
+One AO22x1 spare drove all 13 loads of way 0's comparison (13.4 fF, a 210 ps edge, 126.7 ps of delay),
+and the inverter after it took 66.7 ps from that edge::
+
+    13   13.4  210.2  126.7 1047.2 ^ spare_45_ao22_0/Y (AO22x1_ASAP7_75t_R)
+     2    1.9   64.7   66.7 1113.9 v _65823_/Y (INVx1_ASAP7_75t_R)
+    ...
+                             -10.6   slack (VIOLATED)
+
+The global-route estimate of the trials had given this path +150.7 ps, 161 ps more than extraction,
+so the trial did not show the problem. The whole sign-off run (inside ``make release-1.2``, on run 15's
+database) agrees: ``slack`` fails on that one endpoint, setup/func/SS -0.010552 ns, 1 of 21,177
+endpoints.
