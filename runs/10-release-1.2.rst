@@ -127,3 +127,84 @@ The global-route estimate of the trials had given this path +150.7 ps, 161 ps mo
 so the trial did not show the problem. The whole sign-off run (inside ``make release-1.2``, on run 15's
 database) agrees: ``slack`` fails on that one endpoint, setup/func/SS -0.010552 ns, 1 of 21,177
 endpoints.
+
+The sign-off run ended so::
+
+    FAIL  slack        35 of 36 items passed, 289 s
+            fail setup/func/SS: -0.010552 ns (at least 0), u_fst.read_result[22]$_DFF_P_/QN to u_fst.fst_probe_ready$_SDFF_PN0_/D; 1 of 21177 endpoints miss, by 0.01055 ns in all
+    FAIL  record       17 of 18 items passed, 0 s
+            fail setup_slack_ns: -0.010552, recorded as 0.02216 (within 0.0235)
+    SIGNOFF FAIL sopris_fse (not signed off): 29 passed; failed: slack, record; not applicable: antenna, rebuilt, levels
+
+Every other check passed, among them ``frozen`` (12 of 12), ``equiv`` and ``rtl`` against the new
+RTL, ``gatesim`` (24 of 24, the new runs on the ECO netlist included), ``routing``, ``drc``, ``lvs``,
+``mutants`` and ``faults`` (18 of 18). Its figures against run 13:
+
+.. list-table:: Run 15 against run 13, sign-off run
+   :header-rows: 1
+
+   * - Figure
+     - Run 13, release 1.1
+     - Run 15
+   * - Setup at SS
+     - +22.2 ps
+     - -10.6 ps
+   * - Hold, worst corner (FF)
+     - +7.6 ps
+     - +8.6 ps
+   * - core_clk insertion and skew at SS (own check)
+     - 334.0 and 63.1 ps
+     - 334.9 and 64.0 ps
+   * - Clock-pin slew at TT
+     - 57.2 ps
+     - 36.5 ps
+   * - Port skew
+     - 25.7 ps
+     - 25.3 ps
+   * - IR drop on VDD, power
+     - 1.43%, 54.7 mW
+     - 1.43% (10.0 mV), 54.7 mW
+   * - Cell area, wire length
+     - 8,375.0 um2, 542,508 um
+     - 8,375 um2, 542,860 um
+   * - Spares used and left
+     - 0 and 1,632 gates and flops
+     - 17 gates used, 1,343 gates and 272 flops left
+   * - Synthesised cells
+     - 42,244
+     - 42,476
+
+``--record`` was started beside the sign-off run and stopped once the miss was known, so that
+``runs/signoff.csv`` keeps release 1.1's figures, and ``--release`` was not run. The changed-path
+report ran once; ``views-compare`` and ``views-compare-top`` were stopped before they ended, so the
+new slew index has been compared only on run 13's WC func models (every arc within 0.001 ps,
+``doc/integration.rst``). Worst paths of the sign-off run are in ``runs/run15_worst_paths.txt``. The
+layout picture stays run 13's, since the cells are the same.
+
+Run 16
+------
+
+Commit acf54f7 doubles a patch gate that takes over more than six loads and splits its loads by place.
+A trial on run 14's database at the global-route estimate gave the critical path 208.5 ps against
+150.7 ps with one AO22 (the two copies take 4 and 9 loads). ``make metal-eco FINAL_STAGE=metal-eco
+ROUTE_THREADS=10 RELEASE_INPUTS_BUILT=1`` was started at 23:22 on run 15's build folder and had not
+finished when this record was written. Release 1.2 needs its extraction, views, own checks and
+sign-off run, then the record and release runs.
+
+Wall time of run 15 (10 threads, beside scratch sessions and the sign-off runs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Wall time
+   * - Base, points, patch (the run at 5dd0dda: two incremental routes of 30 and 24 minutes)
+     - 62 min
+   * - Full route of the signal nets (1e61fe8)
+     - 53 min (detailed route 47.8 min, peak 25.5 GB)
+   * - Patch simulation and selftest, extraction, GDS, views and read-back
+     - 17 min
+   * - Own checks (clock tree, spares, scan shift, four-state reset twice)
+     - 10 min
+   * - Whole sign-off run (``-j 8``, a record run beside it for its first 12 minutes)
+     - about 34 min
