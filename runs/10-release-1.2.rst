@@ -187,9 +187,13 @@ Run 16
 Commit acf54f7 doubles a patch gate that takes over more than six loads and splits its loads by place.
 A trial on run 14's database at the global-route estimate gave the critical path 208.5 ps against
 150.7 ps with one AO22 (the two copies take 4 and 9 loads). ``make metal-eco FINAL_STAGE=metal-eco
-ROUTE_THREADS=10 RELEASE_INPUTS_BUILT=1`` was started at 23:22 on run 15's build folder and had not
-finished when this record was written. Release 1.2 needs its extraction, views, own checks and
-sign-off run, then the record and release runs.
+ROUTE_THREADS=10 RELEASE_INPUTS_BUILT=1`` was started at 23:22 on run 15's build folder. Its patch has
+18 spares (way 0's term on ``spare_12_ao22_1`` with 4 loads and ``spare_45_ao22_0`` with 9). The
+incremental route stopped once at the same DRT-1231 pin as in run 15, and the second route ended at
+00:33 with 20 router markers (17 metal spacing, 2 shorts, 1 cut spacing), so the clean-up stage's full
+route started then. It cannot end before this session does, so run 16 has no extracted figures yet.
+Release 1.2 needs that full route, the extraction, views, own checks and sign-off run, then the record
+and release runs; ``make release-1.2`` continues from the stages whose stamps hold.
 
 Wall time of run 15 (10 threads, beside scratch sessions and the sign-off runs):
 
