@@ -1,5 +1,5 @@
-Runs 14 and 15: release 1.1 rebuilt, and release 1.2 by metal-only ECO
-======================================================================
+Runs 14 to 18: release 1.1 rebuilt, and release 1.2 by metal-only ECO
+=====================================================================
 
 Release 1.2 changes the specification in two places: AGE_TIMEOUT of 0 turns FST aging off, and ID
 reads 0x46530002. The change is made in ``rtl/`` and, on release 1.1's final database, by a metal-only
@@ -181,20 +181,6 @@ new slew index has been compared only on run 13's WC func models (every arc with
 ``doc/integration.rst``). Worst paths of the sign-off run are in ``runs/run15_worst_paths.txt``. The
 layout picture stays run 13's, since the cells are the same.
 
-Run 16
-------
-
-Commit acf54f7 doubles a patch gate that takes over more than six loads and splits its loads by place.
-A trial on run 14's database at the global-route estimate gave the critical path 208.5 ps against
-150.7 ps with one AO22 (the two copies take 4 and 9 loads). ``make metal-eco FINAL_STAGE=metal-eco
-ROUTE_THREADS=10 RELEASE_INPUTS_BUILT=1`` was started at 23:22 on run 15's build folder. Its patch has
-18 spares (way 0's term on ``spare_12_ao22_1`` with 4 loads and ``spare_45_ao22_0`` with 9). The
-incremental route stopped once at the same DRT-1231 pin as in run 15, and the second route ended at
-00:33 with 20 router markers (17 metal spacing, 2 shorts, 1 cut spacing), so the clean-up stage's full
-route started then. It cannot end before this session does, so run 16 has no extracted figures yet.
-Release 1.2 needs that full route, the extraction, views, own checks and sign-off run, then the record
-and release runs; ``make release-1.2`` continues from the stages whose stamps hold.
-
 Wall time of run 15 (10 threads, beside scratch sessions and the sign-off runs):
 
 .. list-table::
@@ -212,3 +198,19 @@ Wall time of run 15 (10 threads, beside scratch sessions and the sign-off runs):
      - 10 min
    * - Whole sign-off run (``-j 8``, a record run beside it for its first 12 minutes)
      - about 34 min
+
+Run 16
+------
+
+Commit acf54f7 doubles a patch gate that takes over more than six loads and splits its loads by place.
+A trial on run 14's database at the global-route estimate gave the critical path 208.5 ps against
+150.7 ps with one AO22 (the two copies take 4 and 9 loads). ``make metal-eco FINAL_STAGE=metal-eco
+ROUTE_THREADS=10 RELEASE_INPUTS_BUILT=1`` was started at 23:22 on run 15's build folder. Its patch has
+18 spares (way 0's term on ``spare_12_ao22_1`` with 4 loads and ``spare_45_ao22_0`` with 9). The
+incremental route stopped once at the same DRT-1231 pin as in run 15, and the second route ended at
+00:33 with 20 router markers (17 metal spacing, 2 shorts, 1 cut spacing), so the clean-up stage's full
+route started then. The session ended during that full route, and the build folder did not survive
+it, so run 16 has no extracted figures.
+
+Run 17 was ``make release-1.2`` from an empty ``build/`` at commit e5609ff. A restart of the machine
+stopped it during the base's detailed route, so it gave no figures either.
