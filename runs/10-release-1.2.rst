@@ -214,3 +214,272 @@ it, so run 16 has no extracted figures.
 
 Run 17 was ``make release-1.2`` from an empty ``build/`` at commit e5609ff. A restart of the machine
 stopped it during the base's detailed route, so it gave no figures either.
+
+Run 18: release 1.2 from an empty build folder
+----------------------------------------------
+
+``make release-1.2`` ran at commit e5609ff from an empty ``build/`` in one uninterrupted make run at
+``ROUTE_THREADS=10``, started at 12:42. Later commits up to the release commit change only documents
+and the run records. Nothing else ran on the machine until the sign-off run, beside which the record
+run was started.
+
+The base
+~~~~~~~~
+
+``make base`` rebuilt release 1.1 from the sources of commit bdc3bad and equals run 13 in every figure
+that its stage reports and checks give: setup +9.3 ps at SS and hold -0.9 ps at FF after the route
+(extracted), the router's violations after each iteration (13,408, 1,956, 1,217, 19, 1, 1 and 0 in
+the route, 13,586, 2,070, 1,321, 18 and 0 in the ECO round), the ECO round's 73 cells and clock trim
+(spread 77.3 to 64.3 ps, 10 drivers resized), 0 antenna nets after the ECO round, 56,355 final instances (54,644 and the 1,711
+spare cells and ties), core_clk insertion 334.0 ps and skew 63.1, 54.5 and 50.2 ps at SS, TT and FF,
+axil_clk 278.9 ps, the farthest nearest spare 25.7 um, and no SLVT cell at any checkpoint (163,482
+instances with fill). Run 13's and run 14's build folders were not kept, so the databases could not be
+compared byte for byte as in run 14; the sign-off figures of the base were not measured again, since
+the sign-off run judges the ECO database.
+
+The ECO
+~~~~~~~
+
+``find_points`` found the same nets as in run 15 (way 0 ``_23685_``, way 1 ``_35112_`` inverted, the
+decode ``_27894_`` inverted and ``read_execute`` ``_27890_``). ``eco/metal_eco.tcl`` split way 0's gate
+in two (4 and 9 loads), took 18 spares, moved the clock pins of the four flops of spare cluster 0 to
+``clknet_4_1__leaf_axil_clk_regs`` and touched 41 nets:
+
+.. code-block:: text
+
+    gate               spare              kind   load_um  function
+    timeout_any_0      spare_11_nand2_0   nand2      1.0  AGE_TIMEOUT bit 0 or 1 set
+    timeout_any_1      spare_11_nand2_1   nand2      0.9  AGE_TIMEOUT bit 2 or 3 set
+    timeout_any_2      spare_11_nand2_2   nand2      0.6  AGE_TIMEOUT bit 4 or 5 set
+    timeout_any_3      spare_8_nand2_0    nand2     18.4  AGE_TIMEOUT bit 6 or 7 set
+    timeout_zero_low   spare_11_nor2_0    nor2      17.4  AGE_TIMEOUT bits 3:0 all 0
+    timeout_zero_high  spare_11_nor2_1    nor2      17.0  AGE_TIMEOUT bits 7:4 all 0
+    aging_on           spare_12_nand2_0   nand2     22.9  AGE_TIMEOUT not 0
+    timeout_zero       spare_11_ao22_1    ao22      17.3  AGE_TIMEOUT is 0
+    expired_0          spare_12_ao22_1    ao22      14.9  way 0 expired and aging on (4 loads)
+    expired_0_b        spare_45_ao22_0    ao22      16.8  way 0 expired and aging on (9 loads)
+    expired_1          spare_12_ao22_0    ao22       9.2  way 1 not expired, or aging off
+    read_low_any       spare_9_nand2_2    nand2      3.0  read_word bit 0 or 1 set
+    read_id            spare_9_nor2_0     nor2       3.2  read_word is 0 (ID)
+    read_id_n          spare_9_nand2_0    nand2     42.0  not a read of ID in progress
+    rdata_0_n          spare_9_nand2_1    nand2      0.8  inverse of the new rdata[0]
+    rdata_0            spare_9_inv_2      inv        8.6  rdata[0] next state, low at an ID read
+    rdata_1_p          spare_11_inv_2     inv       20.9  inverse of the base's rdata[1] next state
+    rdata_1            spare_8_nand2_1    nand2     19.0  rdata[1] next state, high at an ID read
+
+    spare flop       clock leaf, base                 clock leaf, ECO                  driver_um  after_um
+    spare_0_flop_0   clknet_4_2__leaf_axil_clk_regs   clknet_4_1__leaf_axil_clk_regs        52.5      33.1
+    spare_0_flop_1   clknet_4_2__leaf_axil_clk_regs   clknet_4_1__leaf_axil_clk_regs        51.1      31.7
+    spare_0_flop_2   clknet_4_2__leaf_axil_clk_regs   clknet_4_1__leaf_axil_clk_regs        55.1      35.7
+    spare_0_flop_3   clknet_4_2__leaf_axil_clk_regs   clknet_4_1__leaf_axil_clk_regs        53.6      34.2
+
+``load_um`` is the distance from the spare to the mean place of the pins it drives; the whole table,
+with each gate's input nets, is ``build/sopris_fse/metal_eco_spares.txt``, and the 41 rerouted nets
+and the tie nets are in ``metal_eco_nets.txt`` beside it. The global-route estimate after the patch
+gave setup +67.8 ps at SS (67.0 for the base at the same step).
+
+As in runs 15 and 16, the first incremental detailed route stopped with DRT-1231 on
+``u_ctx_store.context_bucket_index[205]$_DFFE_PP_/SI``, the retry with that net's wires destroyed ended
+with 20 router markers (16 metal spacing on M1 to M3, 2 shorts on M2 and M4, 1 cut spacing on V3),
+and ``eco/metal_eco_clean.tcl`` routed every signal net again from the guides: 1,399, 32 and then 0
+violations after the first iterations, 0 router markers and 0 antenna nets at the end, in 44.6 minutes
+(peak 25.2 GB). The patch simulation passed on the final netlist (0 of 9,839 points differ), and its
+selftest failed the base's netlist (22 points) and a missing netlist as it must.
+
+Timing of the changed paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make metal-eco-timing`` (plain OpenSTA, one corner a session, the 612 endpoints of the patch's nets
+and of the two rewired clock leaves, run 18's base against run 18's ECO database):
+
+.. list-table:: Changed paths and whole block, worst slack in ps, base against ECO (run 18)
+   :header-rows: 1
+
+   * - Check
+     - Base
+     - Run 15 (one AO22)
+     - Run 18 (split)
+   * - Setup at SS, ``fst_probe_ready``
+     - +114.0
+     - -10.6
+     - +61.2
+   * - Setup at SS, ``s3_write``
+     - +133.8
+     - +17.9
+     - +81.7
+   * - Setup at SS, whole block (plain OpenSTA)
+     - +15.2
+     - 
+     - +18.4
+   * - Hold at SS, TT and FF, changed endpoints
+     - +43.7, +27.1 and +16.8
+     - +43.9, +26.0 and +13.5
+     - +44.0, +26.0 and +13.5
+   * - Hold at SS, TT and FF, whole block (plain OpenSTA)
+     - +34.1, +7.4 and +7.6
+     - +34.0, +7.6 and +8.6
+     - +33.8, +7.7 and +5.7
+
+Splitting way 0's gate gained 71.8 ps on ``fst_probe_ready`` after extraction, against 58 ps at the
+global-route estimate. The worst changed hold endpoints are scan inputs of the AXI4-Lite word
+registers on the rewired ``axil_clk`` leaf. The block's worst hold at FF (+5.7 ps,
+``u_bucket.table_data_q[7]`` to ``u_fst.g_entry[3].entry[71]/SI``) is a scan path that the patch
+does not touch; the full reroute of the signal nets changed its wire.
+
+Own checks on the ECO database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Clock tree (``scripts/check_clock_tree.tcl``, final SPEF): core_clk insertion 333.2, 263.9 and
+  224.4 ps and skew 61.9, 53.5 and 49.2 ps at SS, TT and FF; axil_clk insertion 278.8 ps and skew
+  17.4, 13.1 and 11.3 ps. Pass.
+- Spares (``check-spares-final``): 18 used, 1,342 gates and 272 flops free, 0 of 20,977 points
+  without a spare of each kind within 30 um. Reach of what is left, the farthest point from the
+  nearest free spare of each kind: inv 25.7 um (38.7, 213.7), nand2 26.1 um (21.7, 82.7), nor2
+  23.7 um, aoi21 23.9 um, oai21 25.0 um, ao22 26.9 um (37.7, 104.7), xor2 23.9 um, buf 22.5 um, flop
+  21.1 um. No kind exceeds 30 um anywhere. Pass.
+- Scan shift on the base's chains: 16 of 16. The patch uses no spare flop, so no chain changed.
+- Four-state reset check: 3 of 3 on the RTL and 3 of 3 on the ECO netlist.
+- SLVT: 0 of 163,482 instances in the ECO database and netlist.
+- Patch simulation: 0 of 9,839 points differ; selftest passes.
+- Views: GDS, abstract, netlist, SPEF, SDC of each mode and the Liberty models written from the ECO
+  database, one corner and mode a session, and read back in 6 of 6 sessions. ``views-compare``: every
+  arc of the 6 WC, TC and BC func and shift model pairs within 0.5 ps (0 faults in each).
+  ``views-compare-top`` (models against netlist with SPEF, top with a register on every port) is
+  within 1.4 ps for every port group at every corner and mode except ``rst_n`` at SS (setup +2.6 ps,
+  hold -3.5 ps, the model's slack less the netlist's) and at FF (+1.7 and -1.7 ps). The wider input
+  slew index gives the sign ``doc/integration.rst`` (Liberty models) explains: the model sees the
+  edge into its lumped pin capacitance, about 20 ps shorter than the block's edge behind the port
+  wire's resistance, so its ``rst_n`` setup is now 2.6 ps optimistic at SS where release 1.1's models
+  were 3.3 ps pessimistic. Listed in Open items below.
+
+The sign-off run
+~~~~~~~~~~~~~~~~
+
+The whole sign-off run inside ``make release-1.2`` (``-j 8``, ``build/signoff/full``) ended so::
+
+    PASS  slack        36 of 36 items passed, 349 s
+    PASS  gatesim      24 of 24 items passed, 1143 s
+    PASS  frozen       12 of 12 items passed, 316 s
+    PASS  equiv        6 of 6 items passed, 278 s
+    PASS  rtl          7 of 7 items passed, 1423 s
+    PASS  faults       18 of 18 items passed, 495 s
+    PASS  record       18 of 18 items passed, 0 s
+    figures: ... setup_slack_ns=0.025012 hold_slack_ns=0.005745 timed_endpoints=42986 ...
+    SIGNOFF PASS sopris_fse: 31 passed; not applicable: antenna, rebuilt, levels
+
+Its ``record`` check compared the figures with release 1.1's record in ``runs/signoff.csv`` and
+passed. The worst paths are in ``runs/run18_worst_paths.txt``: setup at SS +25.0 ps on the port path
+``axil_rst_n`` to ``u_axil_reset.stage[0]``, hold +30.2 ps at SS and +5.7 ps at FF.
+
+.. list-table:: Run 18 (release 1.2) against run 13 (release 1.1), sign-off run and own checks
+   :header-rows: 1
+
+   * - Figure
+     - Run 13, release 1.1
+     - Run 18, release 1.2
+   * - Setup at SS, TT and FF
+     - +22.2, not in run 13's record, and +91.5 ps
+     - +25.0, +71.0 and +94.2 ps
+   * - Hold at SS, TT and FF
+     - +29.4, +18.2 and +7.6 ps
+     - +30.2, +19.0 and +5.7 ps
+   * - core_clk insertion at SS, skew at SS, TT and FF (own check)
+     - 334.0 ps; 63.1, 54.5 and 50.2 ps
+     - 333.2 ps; 61.9, 53.5 and 49.2 ps
+   * - axil_clk insertion and skew at SS
+     - 278.9 and 17.4 ps
+     - 278.8 and 17.4 ps
+   * - Clock-pin slew at TT
+     - 57.2 ps (``spare_0_flop_1/CLK``)
+     - 36.0 ps (``u_table_port.table_command_read_data[94]/CLK``)
+   * - Port skew at SS (core_clk)
+     - 25.7 ps
+     - 24.7 ps
+   * - IR drop on VDD and VSS, power on the reference workload
+     - 1.43% and 1.29%, 54.7 mW
+     - 1.43% (10.0 mV) and 1.29%, 54.7 mW
+   * - Cell area, wire length
+     - 8,375.0 um2, 542,508 um
+     - 8,375 um2, 542,900 um
+   * - Instances (fill included), SLVT
+     - 163,482, 0
+     - 163,482, 0
+   * - Cells added, removed, resized or moved against the base (``frozen``)
+     - 
+     - 0, 0, 0 and 0; 23,432 nets rerouted
+   * - Spares used and left
+     - 0; 1,360 gates and 272 flops
+     - 18 gates (9 NAND2, 3 NOR2, 4 AO22, 2 INV); 1,342 gates and 272 flops
+   * - Farthest nearest spare of any kind
+     - 25.7 um (inv)
+     - 26.9 um (ao22)
+   * - Synthesised cells (the RTL of the release)
+     - 42,244
+     - 42,476
+
+``--record`` ran on the same database beside the end of the sign-off run (``-j 4``,
+``build/signoff/record``, 16:56 to 17:49) and ended in SIGNOFF PASS with 30 checks passing and
+``record`` not applicable, after writing the 16 figures of ``runs/signoff.csv`` (setup 0.025012 ns,
+hold 0.005745 ns, power 54.6609 mW, wire length 542,904 um and 42,476 synthesised cells are new).
+``--release`` (``-j 8``, ``build/signoff/release``) started at 17:43 and was running when this was written.
+
+Wall time of run 18
+~~~~~~~~~~~~~~~~~~~
+
+From the stage stamps and logs; 10 routing threads, the machine otherwise idle until 16:56, when the
+record run started beside the sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time
+   * - Base: platform copy, synthesis, floorplan, power grid
+     - 2.4 min
+   * - Base: placement with the spare cells
+     - 11.5 min
+   * - Base: clock tree
+     - 4.9 min
+   * - Base: global and detailed route, extraction
+     - 54.1 min (detailed route 40.7 min, peak 26.4 GB)
+   * - Base: ECO round, final extraction
+     - 53.6 min (one full detailed route of 46.9 min, peak 26.1 GB)
+   * - Base: clock tree checks and spare check
+     - 4.6 min
+   * - Base, whole
+     - 131 min (run 14: 170.7 min, beside scratch sessions)
+   * - Synthesis of the release 1.2 RTL, find_points
+     - 2.3 min
+   * - ECO patch and two incremental routes (DRT-1231 in the first, 20 markers after the second)
+     - 48.9 min
+   * - Full route of the signal nets from the guides, final extraction
+     - 48.9 min (detailed route 44.6 min, peak 25.2 GB)
+   * - Patch simulation and selftest, extraction, GDS
+     - 2.5 min
+   * - Views, one corner and mode a session, and their read-back
+     - 15.0 min
+   * - Own checks (clock tree, spares, scan shift, four-state reset twice)
+     - 9.5 min
+   * - Whole sign-off run (``-j 8``)
+     - 34.5 min
+   * - ``make release-1.2``, whole (view comparisons and changed-path timing beside the sign-off run)
+     - 5 hours 0 minutes
+
+What failed or went unchecked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The incremental route failed as in runs 15 and 16: the first call stopped on DRT-1231 at a pin
+  whose net the patch does not touch, and the second left 20 markers, so the ECO ends with a full
+  route of every signal net from the global route's guides (23,432 nets rerouted, ``frozen``'s
+  count). Only metal and vias change, and no cell moves, but the wires of nets far from the patch are
+  new, so the whole block's timing was judged again, not only the changed paths. The hold at FF fell
+  from +7.6 to +5.7 ps on a scan path that the patch does not touch.
+- ``rst_n`` through the Liberty models is 2.6 ps optimistic for setup and 3.5 ps pessimistic for
+  hold at SS against the netlist view (1.7 ps each way at FF), because the model carries the port
+  wire's load as a lumped pin capacitance and sees a shorter edge than the block does. Release 1.1's
+  models were 3.3 ps pessimistic for setup there. The difference stays inside ``rst_n``'s 298 ps of
+  setup slack in the top with a register on the port, but a top that times ``rst_n`` close to its
+  budget should time it against the netlist view (``doc/integration.rst``).
+- The base's databases were not compared byte for byte with run 13's or run 14's, whose build folders
+  are gone; the figures above were compared instead, and all are equal.
+- The sign-off run's timing of paths through the SRAMs stays an estimate (typical views only).
