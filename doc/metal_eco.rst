@@ -86,7 +86,9 @@ far end of a long ``axil_clk`` leaf, and 54.9 ps at the design flops of that lea
 free spare flop that lies more than 40 um from its leaf driver to the leaf of the same clock whose
 driver is nearest, when that one is at least 10 um nearer. On release 1.1 that moves the four flops of
 cluster 0 from ``clknet_4_2__leaf_axil_clk_regs`` to ``clknet_4_1__leaf_axil_clk_regs``. Both leaves
-are rerouted with the patch.
+are rerouted with the patch. In run 18 the sign-off run's worst clock-pin slew at TT is 36.0 ps, at
+``u_table_port.table_command_read_data[94]``, and no spare flop or register of the old leaf is
+worse.
 
 Finding the points
 ------------------
@@ -126,7 +128,10 @@ run 15 the first call stopped in its third iteration with DRT-1231 on
 touch. The second call, with that net's wires destroyed too, ended with 19 markers after 64
 iterations, on rerouted nets and on clock trunks beside the rails. ``eco/metal_eco_clean.tcl`` then
 destroyed every signal wire and routed from the guides, as the flow's ECO round does, and ended with 0
-markers in 48 minutes. The cells are as in the base after both steps, which the scripts check.
+markers in 48 minutes. Run 18 went the same way: DRT-1231 at the same pin, 20 markers after the
+second call, and 0 markers and 0 antenna nets after the full route (44.6 minutes, 25.2 GB). The cells
+are as in the base after both steps, which the scripts check, and the sign-off run's ``frozen``
+check counts 0 cells added, removed, resized or moved and 23,432 nets rerouted.
 
 Timing of the new logic
 -----------------------
@@ -137,7 +142,9 @@ the two clocks. The gated terms add two gates and the wire to the spares to the 
 the read row to the probe result, the sweep clear and the route pointer, which had 114.0 ps of setup
 slack through way 0's comparison and 134.0 ps through way 1's at SS in release 1.1 (run 13, extracted).
 With one AO22 for way 0 (run 15) the worst of them fell to -10.6 ps and ``s3_write`` from 133.8 to
-17.9 ps, which the fanout split above answers.
+17.9 ps, which the fanout split above answers: in run 18, after extraction, ``fst_probe_ready`` has
++61.2 ps and ``s3_write`` +81.7 ps at SS, and the sign-off run's worst setup of the whole block is
++25.0 ps at SS, on a port path (``runs/10-release-1.2.rst``).
 The ID read adds two gates to the paths into ``axil_rdata[1:0]``, which start at core and AXI4-Lite
 registers and had 312.0 and 493.8 ps of setup slack. The added gates lengthen paths, but the rerouted
 nets around them can change other paths in either direction, so ``make metal-eco-timing`` reports setup
