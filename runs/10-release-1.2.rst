@@ -421,7 +421,13 @@ passed. The worst paths are in ``runs/run18_worst_paths.txt``: setup at SS +25.0
 ``build/signoff/record``, 16:56 to 17:49) and ended in SIGNOFF PASS with 30 checks passing and
 ``record`` not applicable, after writing the 16 figures of ``runs/signoff.csv`` (setup 0.025012 ns,
 hold 0.005745 ns, power 54.6609 mW, wire length 542,904 um and 42,476 synthesised cells are new).
-``--release`` (``-j 8``, ``build/signoff/release``) started at 17:43 and was running when this was written.
+``--release`` then ran on the same database in a run of its own (``-j 8``, ``build/signoff/release``,
+17:43 to 18:10, its ``record`` check against the renewed ``runs/signoff.csv``) and ended so::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS sopris_fse: 31 passed; not applicable: antenna, rebuilt, levels
+
+Its report marks it a release run with nothing left unrun.
 
 Wall time of run 18
 ~~~~~~~~~~~~~~~~~~~
