@@ -4,7 +4,9 @@ Runs 14 to 18: release 1.1 rebuilt, and release 1.2 by metal-only ECO
 Release 1.2 changes the specification in two places: AGE_TIMEOUT of 0 turns FST aging off, and ID
 reads 0x46530002. The change is made in ``rtl/`` and, on release 1.1's final database, by a metal-only
 ECO with the spare cells (``doc/metal_eco.rst``). Run 14 rebuilt release 1.1 as the ECO's base, and run
-15 applied the ECO, wrote the views and ran the checks and the sign-off.
+15 applied the ECO, wrote the views and ran the checks and the sign-off, which failed on one setup
+miss. Run 16 carried the fix and ended with its session, run 17 was stopped by a restart of the
+machine, and run 18 built release 1.2 from an empty build folder in one make run and was signed off.
 
 Run 14: release 1.1 rebuilt
 ---------------------------
