@@ -281,7 +281,8 @@ xcheck-final: final
 	bash scripts/xcheck.sh --netlist $(DESIGN_BUILD)/6_final.v
 
 # Every check runs even when an earlier one fails, and the target fails if any of them did.
-# A metal-only release has no tree stage of its own: the base's is checked by make base.
+# A metal-only release has no tree stage of its own: the base's is checked by make base. An all-layer
+# build also compares its Liberty models with the block in both modes.
 signoff: gds views
 	status=0; \
 	  $(if $(filter eco,$(FINAL_STAGE)),$(MAKE) --no-print-directory check-clock-tree-cts || status=1;) \
@@ -290,7 +291,11 @@ signoff: gds views
 	  $(MAKE) --no-print-directory scan-shift || status=1; \
 	  $(MAKE) --no-print-directory xcheck || status=1; \
 	  $(MAKE) --no-print-directory xcheck-final || status=1; \
+	  $(if $(filter eco,$(FINAL_STAGE)),$(MAKE) --no-print-directory views-compare \
+	    > $(VIEWS_CHECK)/views_compare.log 2>&1 & compare=$$!;) \
 	  signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT)/full || status=1; \
+	  $(if $(filter eco,$(FINAL_STAGE)),wait $$compare || { status=1; \
+	    echo "signoff: views-compare failed, see $(VIEWS_CHECK)/views_compare.log"; };) \
 	  exit $$status
 
 # CI

@@ -21,8 +21,9 @@ cts: place
 
 # A quick pass (DROUTE_END_ITER=1 ECO_ROUND=0) caps detailed routing and leaves out the ECO round,
 # so that the later stages and the sign-off run can be tried on a database with router violations
-# left. It is not a sign-off flow. ROUTE_THREADS may raise the threads of the two routing stages alone.
-ROUTE_THREADS ?= $(THREADS)
+# left. It is not a sign-off flow. The routing stages run at ROUTE_THREADS, pinned at 10 so that a
+# route repeats exactly; the other stages at THREADS.
+ROUTE_THREADS ?= 10
 DROUTE_END_ITER ?= 64
 ECO_ROUND ?= 1
 

@@ -44,6 +44,11 @@ reason = "every access is a 32-bit word, so address bits 1:0 are ignored (doc/in
 [power]
 workload = "test=workload"
 
+# Release 1.3: 10% below release 1.2's 54.66 mW on the same workload, period and macro power
+[[goal]]
+figure = "power_mw"
+max = 49.2
+
 # FAULTS
 # Each patch puts back the failing behaviour of one design-review case.
 [[fault]]
@@ -93,16 +98,6 @@ fails = "bench:run/test=fst"
 [[fault]]
 patch = "tests/faults/r15_command_lost.patch"
 fails = "bench:run/test=reset_core"
-
-# RELEASE 1.2
-# A metal-only change of release 1.1's final database, rebuilt by make base (doc/metal_eco.rst).
-# The ECO may change M1 to M7 and V1 to V6, since the detailed router may rewire signal nets around
-# the patched ones on the signal layers, M1 pin access and the vias between them. The layers listed
-# here must stay exactly as in the base: the grid's M8 and M9 with the vias up from M7.
-[frozen]
-start = "build/base/build/sopris_fse/6_final.odb"
-keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline"]
-layers = ["V7", "M8", "V8", "M9", "V9", "Pad"]
 
 # Each patch puts back one wrong reading of an AGE_TIMEOUT of 0 or of the ID revision.
 # The zero test left out, as in release 1.1
