@@ -19,6 +19,7 @@ SYNTH_DIR := $(DESIGN_BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/1_synth.v
 SYNTH_DB := $(SYNTH_DIR)/1_synth.odb
 
+.PHONY: signoff-power power-report power-estimate access-count
 .PHONY: platform synth synth-report synth-timing check-slvt check-slvt-selftest floorplan pdn place picture-final \
   check-floorplan check-place check-place-selftest check-spares check-spares-final check-spares-selftest check-floorplan-selftest picture worst-paths signoff-early signoff-function signoff ci scan-shift scan-shift-selftest xcheck xcheck-final
 
@@ -256,6 +257,33 @@ signoff-early: place
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(SIGNOFF_OUT)/function
+
+# POWER
+# The sign-off power check alone on the final database, and its breakdown by class, clock-tree
+# level, unit, SRAM and clock gate: make signoff-power power-report RUN_LABEL="run N, commit C"
+POWER_OUT := $(SIGNOFF_OUT)/power
+
+signoff-power:
+	signoff run $(SIGNOFF_CONFIG) --only power -j 4 --out $(POWER_OUT)
+
+power-report:
+	python3 scripts/power_report.py $(POWER_OUT) $(DESIGN_BUILD)/6_final.v $(BUILD)/power_report.txt \
+	  --label "$(RUN_LABEL)"
+
+# An estimate before routing, on the activity of an earlier sign-off run:
+# make power-estimate POWER_DB=build/sopris_fse/3_place.odb POWER_ACTIVITY=<run>/activity/activity.tcl
+POWER_DB ?= $(DESIGN_BUILD)/4_cts.odb
+POWER_SPEF ?=
+POWER_ACTIVITY ?= $(POWER_OUT)/activity/activity.tcl
+
+power-estimate:
+	env FSE_PLATFORM_DIR=$(PLATFORM_DIR) ASAP7_USE_VT="LVT RVT" POWER_DB=$(POWER_DB) POWER_SPEF=$(POWER_SPEF) \
+	  POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_REPORT=$(BUILD)/power_estimate.txt \
+	  openroad -threads $(THREADS) -no_init -no_splash -exit scripts/power_estimate.tcl
+
+# SRAM accesses on the workload by cause, with the bench's macro models from the sign-off run.
+access-count:
+	ACCESS_BUILD=$(BUILD)/access ACCESS_MODELS=$(SIGNOFF_OUT)/full/bench/models.sv bash scripts/access_count.sh
 
 # SCAN SHIFT
 # Shifts a random sequence through all 16 chains of the final netlist.

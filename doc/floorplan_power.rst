@@ -188,12 +188,15 @@ BUFx16f at the leaves, and add these steps of our own around it:
 - The levels above the leaves are then split, deepest first: a buffer with more than 10 loads
   gets siblings on its input net, each taking the loads on its side. Every buffer above the
   leaves is a BUFx24 and stands at the centre of its loads.
-- The eleven SRAM clock pins are taken off the clock net before the tree. Afterwards each gets a
-  buffer of its own beside the macro's pin, fed from the net above the nearest register leaf, so
-  that the SRAM passes as many stages as a register. Where the driver of that net stands more than
-  20 um from the pin, a BUFx24 beside that driver, fed one level higher, carries the long wire
-  instead, so the driver's other loads do not see it. Once the tree is legal, each SRAM buffer takes
-  the size that brings its SRAM nearest the median register arrival.
+- Each SRAM is clocked through a clock gate of its own (see Power below). The eleven gates' clock
+  pins are taken off the clock net before the tree. Afterwards each gate becomes an ICGx8DC beside
+  the macro's pin, since the ICGx2 of the RTL gave the pin 120 ps of slew, and gets a buffer of its
+  own fed from the net above the nearest register leaf, so that the SRAM passes as many stages as
+  a register. Where the driver of that net stands more than 20 um from the pin, a BUFx24 beside
+  that driver, fed one level higher, carries the long wire instead, so the driver's other loads do
+  not see it. Once the tree is legal, each SRAM buffer takes the size that brings its SRAM nearest
+  the median register arrival, and an SRAM still more than 15 ps behind it is fed one level higher
+  and sized again, because the gate adds a stage.
 - The builder's double-spacing rule is taken off every net that drives a register or an SRAM.
 
 The tree stage sees the clock wires estimated with M5's resistance everywhere. After routing
@@ -213,6 +216,166 @@ again, read 66.3 ps and 334.9 ps (``runs/08-release.rst``).
 The limits are 350 ps of insertion (420 ps through the divider) and 80 ps of skew for each clock at
 every corner, measured by ``scripts/check_clock_tree.tcl``. The figures of each run are in
 ``runs/``.
+
+
+Power
+-----
+
+The sign-off power check runs the testbench's workload (``test=workload``, 1000 lookups at
+1.176 ns) on the final netlist and adds 1.5 mW for each SRAM to what Liberty gives. Release 1.2
+read 54.66 mW (run 18). We report each run's breakdown with ``scripts/power_report.py``, which
+reads the check's ``power/instances.tsv``, its activity file and the final netlist, and traces the
+clock from the ``clk`` port.
+
+.. list-table:: Power of release 1.2 by class, run 18 (mW)
+   :header-rows: 1
+
+   * - class
+     - cells
+     - internal
+     - switching
+     - leakage
+     - total
+   * - SRAM macros, Liberty
+     - 11
+     - 25.19
+     - 0.09
+     - 1.42
+     - 26.70
+   * - SRAM macros, fixed 1.5 mW each
+     - 11
+     -
+     -
+     -
+     - 16.50
+   * - clock buffers
+     - 390
+     - 2.87
+     - 3.22
+     - 0.00
+     - 6.09
+   * - registers
+     - 9,811
+     - 2.94
+     - 0.14
+     - 0.03
+     - 3.11
+   * - logic and data buffers
+     - 152,382
+     - 0.42
+     - 0.88
+     - 0.01
+     - 1.31
+   * - clock gates
+     - 726
+     - 0.68
+     - 0.22
+     - 0.01
+     - 0.90
+   * - clock dummy loads of the tree builder
+     - 162
+     - 0.05
+     - 0.00
+     - 0.00
+     - 0.05
+
+The SRAMs take 43.2 mW, and 25.2 mW of it is the internal power of their clock pins. The macros'
+Liberty charges 1.345 pJ on each clock edge whether or not the chip enable is high, so every
+macro costs 2.29 mW on a free-running clock, read or idle. On the workload the chip enables are
+high in 10.5% (buckets, rule lists), 11 to 29% (trie banks, FST keys) and 99.8% (FST result row)
+of the cycles. The FST result row is read by the aging sweep in every cycle that the engine leaves
+idle. That rate is part of the design (the sweep counters and the time to evict an expired flow
+show it at the ports), so it stays.
+
+Accesses on the workload, counted by ``scripts/access_count.sh`` from the first queued header to the
+drain (3,276 of the run's 9,524 cycles):
+
+.. list-table:: SRAM accesses for each lookup, workload
+   :header-rows: 1
+
+   * - macros
+     - reads
+     - writes
+     - read data used
+   * - bucket groups 0 to 3, each
+     - 1.00
+     - 0
+     - yes, all four rows are compared
+   * - FST key rows 0 and 1, each
+     - 2.00 (probe, insert)
+     - 0.76 and 0.24
+     - yes
+   * - FST result row
+     - 2.27 (probe, insert, 0.27 sweep)
+     - 1.00
+     - yes
+   * - ACL and security-group lists, each
+     - 1.00
+     - 0
+     - yes (rows fetched ahead of a first match would be dropped, none on this workload)
+   * - trie bank 0
+     - 2.00 (root, route)
+     - 0
+     - root yes, route row one word of four
+   * - trie bank 1
+     - 1.00 (child)
+     - 0
+     - yes
+
+Two kinds of read are not used in full. A table read over AXI4-Lite enables both FST key rows and
+returns one, and the bucket rows of a lookup that hits in the FST are dropped. Neither occurs on the
+workload. Outside the window the sweep makes 6,248 more result-row reads on the idle block.
+
+Of the 9,811 registers, 7,785 (79%) sit behind a clock gate, besides 161 on the divided clock.
+Most of the rest are the FST pipeline (961), whose stages load in every cycle because the sweep
+keeps the engine busy, the scheduler (263) and the 272 spare flops. The tree has six buffer
+levels: a BUFx24 at the pin, the trunk repeater, three and then 18 BUFx24, 138 buffers at level
+five (132 BUFx24) and 213 leaf buffers (175 BUFx16f), with 726 gates at the leaves. Level five
+takes 3.3 mW and the leaves 2.1 mW. ``scripts/power_report.py`` lists every gate with its enable
+activity.
+
+Measures
+~~~~~~~~
+
+.. list-table:: Power measures for release 1.3
+   :header-rows: 1
+
+   * - measure
+     - estimated saving
+     - risk to timing
+     - decision
+   * - a clock gate for each SRAM on its chip enable
+     - 19.5 mW, from 2.29 mW times the idle share of each macro, less 0.1 mW for the gates
+     - the enable must meet the gate's setup (35 to 55 ps at SS) a gate delay ahead of the macro's
+       clock, and the macro's clock passes one more stage
+     - built
+   * - the aging sweep only when due
+     - up to 1.4 mW on the result row
+     - none
+     - not built: it changes what the sweep counters show
+   * - clock gates on the FST pipeline and the scheduler
+     - under 0.3 mW, since the FST stages load in nearly every cycle
+     - new enables on 128-bit key paths
+     - not built
+   * - smaller tree buffers at level five (BUFx16f for BUFx24)
+     - about 1 mW
+     - insertion and skew, which sit at 334 ps and 63 ps against 350 and 80
+     - not built
+   * - threshold voltage and size of data cells after routing
+     - under 0.05 mW of leakage at TT (1.42 of the 1.46 mW of leakage is the SRAMs'), and little
+       dynamic power in 1.3 mW of logic
+     - setup at SS
+     - not built
+
+The SRAM gates alone take the block well under the 49.2 mW goal, so they are the only measure that
+we route. On silicon the saving depends on the memory's deselected power, which a compiled SRAM
+keeps small without a gate. The figure here is what the kit's models and the fixed 1.5 mW give.
+
+We judge measures before routing with ``scripts/power_estimate.tcl`` (``make power-estimate``):
+OpenSTA's ``report_power`` at TT on a placed or routed database, with the activity of an earlier
+sign-off run on every pin of the same name, and the clock pin of a gated SRAM at the duty of its
+chip enable there. No clock is defined in that session, since OpenSTA gives every pin of a clock
+network the clock's own activity and would hide the gated SRAM clocks.
 
 Spare cells
 -----------

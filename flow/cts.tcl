@@ -34,22 +34,40 @@ proc spare_count {} {
 summary "instances, placed         %8d" [expr { [instance_count] - [spare_count] }]
 summary "spare cells and ties      %8d" [spare_count]
 
-# SRAM CLOCK PINS OFF THE TREE
+# SRAM CLOCK GATES OFF THE TREE
 # The tree builder would put the eleven SRAMs on a macro tree of their own, clocked well ahead
-# of their registers. They are taken off the clock net here and hung on leaves of the register
-# tree once it is built.
+# of their registers. Each SRAM is clocked through a gate of its own, and the gate's clock pin
+# is taken off the clock net here and hung on a leaf of the register tree once it is built.
+proc leaf_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return {}
+}
+
 set sram_clock {}
+set sram_gates {}
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } {
     continue
   }
-  set iterm [$inst findITerm clk]
-  set net [$iterm getNet]
+  set net [[$inst findITerm clk] getNet]
   if { $net eq "NULL" } {
     error "SRAM [$inst getName] has no clock net"
   }
-  lappend sram_clock [list $inst [$net getName]]
-  $iterm disconnect
+  set gate [leaf_driver $net]
+  if { $gate eq "" || ![string match ICG* [[$gate getMaster] getName]] } {
+    error "SRAM [$inst getName] is not clocked through a clock gate"
+  }
+  if { [llength [$net getITerms]] != 2 } {
+    error "the clock gate of SRAM [$inst getName] drives more than the SRAM"
+  }
+  set gate_clock [$gate findITerm CLK]
+  lappend sram_clock [list $inst [[$gate_clock getNet] getName] $gate]
+  lappend sram_gates [$gate getName]
+  $gate_clock disconnect
 }
 if { [llength $sram_clock] != 11 } {
   error "found [llength $sram_clock] SRAM clock pins, expected 11"
@@ -105,6 +123,9 @@ foreach inst [$block getInsts] {
   }
   if { [string match *clk_div* [$inst getName]] } {
     lappend divider_gate $inst
+    continue
+  }
+  if { [lsearch -exact $sram_gates [$inst getName]] >= 0 } {
     continue
   }
   set gated_net [[$inst findITerm GCLK] getNet]
@@ -255,15 +276,6 @@ proc leaf_nets { root } {
     }
   }
   return $leaves
-}
-
-proc leaf_driver { net } {
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      return [$iterm getInst]
-    }
-  }
-  return {}
 }
 
 # TRUNK REPEATERS
@@ -677,9 +689,15 @@ foreach entry $sram_clock {
   $leaf setSigType CLOCK
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $leaf
-  [$inst findITerm clk] connect $leaf
+  # The RTL's ICGx2 gave the SRAM pin 120 ps of slew and put it 90 ps behind the median register.
+  set gate [lindex $entry 2]
+  $gate swapMaster [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_$first_vt]
+  [$gate findITerm CLK] connect $leaf
+  [[$gate findITerm GCLK] getNet] setSigType CLOCK
   $buffer setLocation [expr { round($pin_x) }] [expr { round($pin_y) }]
   $buffer setPlacementStatus PLACED
+  $gate setLocation [expr { round($pin_x) }] [expr { round($pin_y) }]
+  $gate setPlacementStatus PLACED
   puts $hung [format "%-40s %-44s %-44s %8.1f" [$inst getName] [$best getName] [$feed getName] [expr { $best_distance / double($dbu) }]]
   incr sram_index
 }
@@ -812,10 +830,25 @@ detailed_placement
 # SRAM CLOCK BUFFER SIZES
 # Beside the pin, the buffer drives one short wire, so its size sets its delay with little
 # effect on slew. Each takes the size that brings its SRAM nearest the median register arrival.
+# An SRAM's buffer feeds its clock gate, and the SRAM's own pin is the sink.
 proc sink_pins { inst } {
   set pins {}
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if { [$iterm isInputSignal] } {
+  set output [$inst findITerm Y]
+  if { $output eq "NULL" } {
+    set output [$inst findITerm GCLK]
+  }
+  foreach iterm [[$output getNet] getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set load [$iterm getInst]
+    if { [string match ICG* [[$load getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK" } {
+      foreach gated [[[$load findITerm GCLK] getNet] getITerms] {
+        if { [$gated isInputSignal] } {
+          lappend pins [get_pins [$gated getName]]
+        }
+      }
+    } else {
       lappend pins [get_pins [$iterm getName]]
     }
   }
@@ -872,15 +905,29 @@ set arrivals [lsort -real $arrivals]
 set target [lindex $arrivals [expr { [llength $arrivals] / 2 }]]
 set buffer_sizes {BUFx24 BUFx16f BUFx12f BUFx12 BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2}
 set sram_sizes [open $out_dir/cts_sram_sizes.txt w]
-puts $sram_sizes [format "%-40s %-20s %10s %8s" sram buffer arrival_ps slew_ps]
+set sram_raised 0
+puts $sram_sizes [format "%-40s %-20s %-22s %10s %8s %10s" sram buffer gate arrival_ps slew_ps gate_ps]
 for { set index 0 } { $index < [llength $sram_clock] } { incr index } {
   set buffer [$block findInst sram_clkbuf_$index]
+  set gate [lindex $sram_clock $index 2]
   best_size $buffer $buffer_sizes $target
   lassign [sink_timing [sink_pins $buffer]] early late slew
-  puts $sram_sizes [format "%-40s %-20s %10.1f %8.1f" [[lindex $sram_clock $index 0] getName] \
-    [[$buffer getMaster] getName] $early $slew]
+  # The gate adds a stage, so an SRAM still more than 15 ps behind the median is fed one tree
+  # level higher and sized again.
+  set feed_driver [leaf_driver [[$buffer findITerm A] getNet]]
+  if { $early - $target > 15 && [is_tree_buffer $feed_driver] && [$feed_driver getName] ne "clk_pin_root" } {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [[$feed_driver findITerm A] getNet]
+    estimate_parasitics -placement
+    best_size $buffer $buffer_sizes $target
+    lassign [sink_timing [sink_pins $buffer]] early late slew
+    incr sram_raised
+  }
+  set gate_arrival [get_property [get_pins [[$gate findITerm CLK] getName]] arrival_max_rise]
+  puts $sram_sizes [format "%-40s %-20s %-22s %10.1f %8.1f %10.1f" [[lindex $sram_clock $index 0] getName] \
+    [[$buffer getMaster] getName] [[$gate getMaster] getName] $early $slew $gate_arrival]
 }
-puts $sram_sizes [format "median register arrival %.1f ps" $target]
+puts $sram_sizes [format "median register arrival %.1f ps, SRAMs fed a level higher %d" $target $sram_raised]
 close $sram_sizes
 foreach buffer $spare_buffers {
   best_size $buffer $buffer_sizes $target

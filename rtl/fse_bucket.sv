@@ -69,7 +69,8 @@ module fse_bucket (
       .write_enable (table_select && table_write_q),
       .address      (table_pending ? table_row_q : probe_bucket_index[g]),
       .write_data   (table_data_q),
-      .read_data    (read_data[g])
+      .read_data    (read_data[g]),
+      .test_enable  (scan_en)
     );
   end
 

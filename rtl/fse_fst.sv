@@ -357,7 +357,8 @@ module fse_fst (
     .write_enable (s3_write_key[0]),
     .address      (port_address),
     .write_data   (s3_key),
-    .read_data    (key_read_data[0])
+    .read_data    (key_read_data[0]),
+    .test_enable  (scan_en)
   );
 
   fse_sram_256x128 u_key_ram1 (
@@ -366,7 +367,8 @@ module fse_fst (
     .write_enable (s3_write_key[1]),
     .address      (port_address),
     .write_data   (s3_key),
-    .read_data    (key_read_data[1])
+    .read_data    (key_read_data[1]),
+    .test_enable  (scan_en)
   );
 
   fse_sram_256x64 u_result_ram (
@@ -375,7 +377,8 @@ module fse_fst (
     .write_enable (s3_write_result),
     .address      (port_address),
     .write_data   (s3_result),
-    .read_data    (result_read_data)
+    .read_data    (result_read_data),
+    .test_enable  (scan_en)
   );
 
   // STAGE 1

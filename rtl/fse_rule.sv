@@ -256,7 +256,8 @@ module fse_rule (
     .write_enable (g_list[ACL].table_select && table_write_q),
     .address      (read_address[ACL]),
     .write_data   (table_data_q),
-    .read_data    (read_data[ACL])
+    .read_data    (read_data[ACL]),
+    .test_enable  (scan_en)
   );
 
   fse_sram_64x256 u_sg_ram (
@@ -265,7 +266,8 @@ module fse_rule (
     .write_enable (g_list[SG].table_select && table_write_q),
     .address      (read_address[SG]),
     .write_data   (table_data_q),
-    .read_data    (read_data[SG])
+    .read_data    (read_data[SG]),
+    .test_enable  (scan_en)
   );
 
   // READ DATA REGISTERS

@@ -593,7 +593,8 @@ module fse_trie (
     .write_enable (access_write[0]),
     .address      (bank_address[0]),
     .write_data   (table_data_q),
-    .read_data    (read_data[0])
+    .read_data    (read_data[0]),
+    .test_enable  (scan_en)
   );
 
   fse_sram_256x128 u_bank1 (
@@ -602,7 +603,8 @@ module fse_trie (
     .write_enable (access_write[1]),
     .address      (bank_address[1]),
     .write_data   (table_data_q),
-    .read_data    (read_data[1])
+    .read_data    (read_data[1]),
+    .test_enable  (scan_en)
   );
 
   // NODE REGISTERS
