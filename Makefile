@@ -155,98 +155,39 @@ worst-paths:
 
 include flow/back.mk
 
-# RELEASE 1.1 BASE
-# Release 1.2 is a metal-only change of release 1.1's final database, so that database is rebuilt
-# from the release commit's own sources, taken from this repository's history with git archive into
-# build/base/src. Its make runs there with build/base/build as its build folder.
-BASE_COMMIT := bdc3bad2cd8b5f1735fb683acfc770db35967147
-BASE_DIR := $(BUILD)/base
-BASE_SRC := $(BASE_DIR)/src
-BASE_BUILD := $(BASE_DIR)/build/$(DESIGN)
-BASE_TARGETS := eco check-clock-tree check-spares-final
+# EARLIER RELEASES
+# Each is built from its own commit, checked out as a worktree under build/releases with its own
+# build folder: releases 1.0 and 1.1 by make signoff, release 1.2 by make release-1.2, which takes
+# release 1.1's final database from bdc3bad in the same way and adds the metal-only ECO.
+RELEASE_COMMIT_1.0 := 914c985aa8f49e9f9fbba8627aa3f32d2e04b159
+RELEASE_COMMIT_1.1 := bdc3bad2cd8b5f1735fb683acfc770db35967147
+RELEASE_COMMIT_1.2 := e5609ffe8a288831f0e1b7e15f5da066a4b49a8b
+RELEASE_TARGET_1.0 := signoff
+RELEASE_TARGET_1.1 := signoff
+RELEASE_TARGET_1.2 := release-1.2
 
-.PHONY: base
-base:
-	rm -rf $(BASE_SRC)
-	mkdir -p $(BASE_SRC) $(BASE_DIR)/build
-	git -C $(CURDIR) archive $(BASE_COMMIT) | tar -x -C $(BASE_SRC)
-	ln -sfn ../build $(BASE_SRC)/build
-	$(MAKE) --no-print-directory -C $(BASE_SRC) $(BASE_TARGETS) ROUTE_THREADS=10
+.PHONY: release-1.0 release-1.1 release-1.2
+release-1.0 release-1.1 release-1.2: release-%:
+	rm -rf $(BUILD)/releases/$*
+	git -C $(CURDIR) worktree prune
+	mkdir -p $(BUILD)/releases/$*/build
+	git -C $(CURDIR) worktree add --detach $(BUILD)/releases/$*/src $(RELEASE_COMMIT_$*)
+	ln -sfn ../build $(BUILD)/releases/$*/src/build
+	$(MAKE) --no-print-directory -C $(BUILD)/releases/$*/src $(RELEASE_TARGET_$*) ROUTE_THREADS=10
 
-# RELEASE 1.2
-# A metal-only change of the base's final database with spare cells (doc/metal_eco.rst). The nets
-# are found by function in the base's netlist, and the patched netlist is simulated beside the one
-# synthesised from rtl/. make release-1.2 builds the base, the change, the views and the sign-off.
-METAL_ECO_DIR := $(DESIGN_BUILD)/metal_eco
-BASE_STAMP := build/base/build/stamps/eco.sha
+# METAL ECO TRIAL
+# A scratch run of the metal-only ECO stage on a copy of this build's final database, with a
+# trial patch of free spares wired into a few register inputs (eco/trial_points.py). Nothing of it
+# is released.
+TRIAL_DIR := $(DESIGN_BUILD)/metal_eco_trial
 
-.PHONY: metal-eco metal-eco-check metal-eco-check-selftest metal-eco-timing release-1.2
-
-# Later steps of make release-1.2 set RELEASE_INPUTS_BUILT, so that the base and synthesis are not
-# visited again while other makes read their files.
-metal-eco: $(if $(RELEASE_INPUTS_BUILT),,base synth)
-	@mkdir -p $(METAL_ECO_DIR) $(LOGS)
-	$(STAGE) metal-eco-points -i $(BASE_STAMP) -i eco/find_points.py -i eco/netlist_sim.py \
-	  -o $(METAL_ECO_DIR)/points.tcl -- \
-	  python3 eco/find_points.py $(BASE_BUILD)/6_final.v $(PLATFORM_DIR) $(METAL_ECO_DIR)/points.tcl
-	rm -f build/stamps/eco.sha
-	$(STAGE) metal-eco -i $(BASE_STAMP) -i build/stamps/metal-eco-points.sha -i eco/metal_eco.tcl \
-	  -i flow/corners.tcl -i flow/summary.tcl -i $(FUNC_SDC) \
-	  -o $(DESIGN_BUILD)/6_final.odb -o $(DESIGN_BUILD)/6_final.def -o $(DESIGN_BUILD)/6_final.v -- \
-	  env FSE_PLATFORM_DIR=$(PLATFORM_DIR) FSE_OUT=$(DESIGN_BUILD) FSE_SDC=$(CURDIR)/$(FUNC_SDC) \
-	  ASAP7_USE_VT="LVT RVT" FSE_BASE_DB=$(BASE_BUILD)/6_final.odb FSE_POINTS=$(METAL_ECO_DIR)/points.tcl \
-	  openroad -threads $(ROUTE_THREADS) -no_init -no_splash -exit -log $(LOGS)/6_metal_eco.log eco/metal_eco.tcl
-	$(STAGE) metal-eco-clean -i build/stamps/metal-eco.sha -i eco/metal_eco_clean.tcl -i flow/corners.tcl \
-	  -i flow/summary.tcl -i $(FUNC_SDC) \
-	  -o $(DESIGN_BUILD)/6_final.odb -o $(DESIGN_BUILD)/6_final.def -o $(DESIGN_BUILD)/6_final.v -- \
-	  env FSE_PLATFORM_DIR=$(PLATFORM_DIR) FSE_OUT=$(DESIGN_BUILD) FSE_SDC=$(CURDIR)/$(FUNC_SDC) \
-	  ASAP7_USE_VT="LVT RVT" \
-	  openroad -threads $(ROUTE_THREADS) -no_init -no_splash -exit -log $(LOGS)/6_metal_eco_clean.log \
-	  eco/metal_eco_clean.tcl
-
-metal-eco-check: metal-eco
-	$(STAGE) metal-eco-check -i build/stamps/metal-eco-clean.sha -i build/stamps/synth.sha -i eco/check_patch.py \
-	  -i eco/netlist_sim.py -o $(METAL_ECO_DIR)/check_patch.txt -- \
-	  python3 eco/check_patch.py $(DESIGN_BUILD)/6_final.v $(SYNTH_NETLIST) $(PLATFORM_DIR) \
-	  $(METAL_ECO_DIR)/check_patch.txt
-
-# The simulation must fail (status 1) on the base's own netlist, which lacks the change, and with
-# status 2 on a netlist that does not exist.
-metal-eco-check-selftest: base synth
-	@mkdir -p $(METAL_ECO_DIR)
-	status=0; python3 eco/check_patch.py $(BASE_BUILD)/6_final.v $(SYNTH_NETLIST) $(PLATFORM_DIR) \
-	  $(METAL_ECO_DIR)/check_base.txt || status=$$?; \
-	  if [ $$status -ne 1 ]; then echo "metal-eco-check-selftest: base netlist gave status $$status, expected 1"; exit 1; fi
-	status=0; python3 eco/check_patch.py $(METAL_ECO_DIR)/missing.v $(SYNTH_NETLIST) $(PLATFORM_DIR) \
-	  $(METAL_ECO_DIR)/check_missing.txt || status=$$?; \
-	  if [ $$status -ne 2 ]; then echo "metal-eco-check-selftest: missing netlist gave status $$status, expected 2"; exit 1; fi
-	@echo "metal-eco-check-selftest: PASS"
-
-# Before and after, one corner a session: the ECO database's session at SS writes the changed
-# endpoints, and the base's sessions read them.
-metal-eco-timing: final
-	@mkdir -p $(METAL_ECO_DIR)
-	$(foreach corner,$(CORNERS),$(foreach side,eco base,env FSE_PLATFORM_DIR=$(PLATFORM_DIR) \
-	  ASAP7_USE_VT="LVT RVT" FSE_SDC=$(CURDIR)/$(FUNC_SDC) FSE_CORNER=$(corner) \
-	  FSE_DB=$(if $(filter eco,$(side)),$(DESIGN_BUILD),$(BASE_BUILD))/6_final.odb \
-	  FSE_SPEF=$(if $(filter eco,$(side)),$(DESIGN_BUILD),$(BASE_BUILD))/6_final.spef \
-	  FSE_ENDPOINTS=$(METAL_ECO_DIR)/endpoints.txt FSE_ECO_NETS=$(DESIGN_BUILD)/metal_eco_nets.txt \
-	  $(if $(filter WC-eco,$(corner)-$(side)),FSE_WRITE_ENDPOINTS=1) \
-	  FSE_REPORT=$(METAL_ECO_DIR)/timing_$(side)_$(corner).txt \
-	  openroad -threads $(THREADS) -no_init -no_splash -exit eco/timing.tcl$(newline)))
-
-# The reports beside the sign-off run read only finished views and databases.
-RELEASE_MAKE = $(MAKE) --no-print-directory FINAL_STAGE=metal-eco ROUTE_THREADS=10
-
-release-1.2:
-	status=0; \
-	  $(RELEASE_MAKE) metal-eco-check metal-eco-check-selftest || status=1; \
-	  $(RELEASE_MAKE) gds views RELEASE_INPUTS_BUILT=1 || status=1; \
-	  $(RELEASE_MAKE) metal-eco-timing views-compare views-compare-top RELEASE_INPUTS_BUILT=1 \
-	    > $(METAL_ECO_DIR)/reports.log 2>&1 & reports=$$!; \
-	  $(RELEASE_MAKE) signoff RELEASE_INPUTS_BUILT=1 || status=1; \
-	  wait $$reports || { status=1; echo "release-1.2: reports failed, see $(METAL_ECO_DIR)/reports.log"; }; \
-	  exit $$status
+.PHONY: metal-eco-trial
+metal-eco-trial: final
+	@mkdir -p $(TRIAL_DIR)
+	python3 eco/trial_points.py $(DESIGN_BUILD)/6_final.v $(TRIAL_DIR)/points.tcl
+	env FSE_PLATFORM_DIR=$(PLATFORM_DIR) FSE_OUT=$(TRIAL_DIR) FSE_SDC=$(CURDIR)/$(FUNC_SDC) \
+	  ASAP7_USE_VT="LVT RVT" FSE_BASE_DB=$(DESIGN_BUILD)/6_final.odb FSE_POINTS=$(TRIAL_DIR)/points.tcl \
+	  openroad -threads $(ROUTE_THREADS) -no_init -no_splash -exit -log $(TRIAL_DIR)/metal_eco.log eco/metal_eco.tcl
 
 # SIGN-OFF
 SIGNOFF_CONFIG := signoff/sopris_fse.toml
@@ -287,8 +228,7 @@ access-count:
 
 # SCAN SHIFT
 # Shifts a random sequence through all 16 chains of the final netlist.
-# A metal-only release keeps the base's chains.
-SCAN_CHAINS = $(if $(filter metal-eco,$(FINAL_STAGE)),$(BASE_BUILD),$(DESIGN_BUILD))/scan_chains.txt
+SCAN_CHAINS = $(DESIGN_BUILD)/scan_chains.txt
 
 scan-shift: final
 	bash scripts/scan_shift.sh $(DESIGN_BUILD)/6_final.odb --chains $(SCAN_CHAINS)
@@ -308,22 +248,19 @@ xcheck:
 xcheck-final: final
 	bash scripts/xcheck.sh --netlist $(DESIGN_BUILD)/6_final.v
 
-# Every check runs even when an earlier one fails, and the target fails if any of them did.
-# A metal-only release has no tree stage of its own: the base's is checked by make base. An all-layer
-# build also compares its Liberty models with the block in both modes.
+# Every check runs even when an earlier one fails, and the target fails if any of them did. The
+# Liberty models are compared with the block in both modes beside the sign-off run.
 signoff: gds views
 	status=0; \
-	  $(if $(filter eco,$(FINAL_STAGE)),$(MAKE) --no-print-directory check-clock-tree-cts || status=1;) \
+	  $(MAKE) --no-print-directory check-clock-tree-cts || status=1; \
 	  $(MAKE) --no-print-directory check-clock-tree-route || status=1; \
 	  $(MAKE) --no-print-directory check-spares-final || status=1; \
 	  $(MAKE) --no-print-directory scan-shift || status=1; \
 	  $(MAKE) --no-print-directory xcheck || status=1; \
 	  $(MAKE) --no-print-directory xcheck-final || status=1; \
-	  $(if $(filter eco,$(FINAL_STAGE)),$(MAKE) --no-print-directory views-compare \
-	    > $(VIEWS_CHECK)/views_compare.log 2>&1 & compare=$$!;) \
+	  $(MAKE) --no-print-directory views-compare > $(VIEWS_CHECK)/views_compare.log 2>&1 & compare=$$!; \
 	  signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT)/full || status=1; \
-	  $(if $(filter eco,$(FINAL_STAGE)),wait $$compare || { status=1; \
-	    echo "signoff: views-compare failed, see $(VIEWS_CHECK)/views_compare.log"; };) \
+	  wait $$compare || { status=1; echo "signoff: views-compare failed, see $(VIEWS_CHECK)/views_compare.log"; }; \
 	  exit $$status
 
 # CI

@@ -288,3 +288,103 @@ one configuration holds the ``[frozen]`` section of the release.
 After the review, the FST terms of the patch were changed from a NAND2 and an inverter to one AO22 each,
 for timing (``doc/metal_eco.rst``). The functions are those the reviewer worked, and the ``equiv`` check
 proves them.
+
+Release 1.3 review
+------------------
+
+The release 1.3 change, a clock gate in front of each SRAM on its own chip enable, and the power plan
+(``doc/floorplan_power.rst``, Power) were reviewed before the build by one reviewer who had only the
+requirements, the architecture plan, ``doc/interface.rst``, the plan, the RTL and flow changes as
+diffs and the macro model. The reviewer worked requests that meet, a table write over AXI4-Lite beside
+a gated read, a reset of each domain alone, the first cycle after each reset and the timing of the new
+enables, and found no change at the ports. Each gate's enable is the net on the macro's ``ce_in``, the
+gate samples it at the same rising edge, and an edge with the enable low never writes the array, so
+the gated block differs from the old one only in holding read data where the model gave unknown data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Case
+     - Severity
+     - Answer
+     - Covered by
+   * - P1
+     - Read data now holds between accesses, so a unit that used a read in a cycle after an idle one
+       would read a stale row and the bench would no longer see unknown data there.
+     - risk
+     - A harness bound to every SRAM wrapper makes read data unknown after an edge with the enable
+       low, as the old model did, and every bench run must still pass.
+     - ``scripts/stale_read_check.sh``, every run of ``design.json``
+   * - P2
+     - Ports are unchanged on condition that the old ports carried no unknown data.
+     - note
+     - As P1.
+     - P1, ``bench``, ``gatesim``
+   * - P3
+     - The wrappers' ``test_enable`` is tied to ``scan_en`` in four units, which might lack the port.
+     - risk
+     - ``fse_bucket``, ``fse_fst``, ``fse_rule`` and ``fse_trie`` each have a ``scan_en`` input, connected
+       to the port in ``sopris_fse``.
+     - ``structure``, ``equiv``, scan shift
+   * - P4
+     - The enable must meet the gate's setup (35 to 55 ps at SS) a gate delay ahead of the macro's clock.
+     - risk
+     - The gate stands beside the pin, sized so that the SRAM meets the median register arrival.
+     - sign-off ``slack`` at SS, the ``ce`` gate endpoints in the run record
+   * - P5
+     - Hold buffers on the shared enable stem would cost the gate's setup.
+     - risk
+     - Left to the flow's hold repair, judged at every corner.
+     - sign-off ``slack`` (hold at SS, TT, FF)
+   * - P6
+     - Every SRAM clock passes one more cell, with insertion at 334 of 350 ps and skew at 63 of 80 ps.
+     - risk
+     - The gate replaces the SRAM's leaf buffer, so the stage count is unchanged.
+     - ``make check-clock-tree``, sign-off ``clocks``
+   * - P7
+     - The enable must be timed as a clock-gating check, and the test enable held by case analysis.
+     - note
+     - As for the 726 register gates of release 1.2.
+     - sign-off ``sdc``, ``constrained``, ``slack``
+   * - P8
+     - The gate is placed at the pin's coordinates inside the macro's keep-out, and legalisation may
+       push it away.
+     - note
+     - Detailed placement moves it to the nearest legal site.
+     - distance from gate to pin in the run record
+   * - P9
+     - In shift, ``scan_en`` opens the gates, so the SRAMs are clocked as before. In capture an SRAM is
+       clocked only with its enable high.
+     - note
+     - No change for test beyond 11 gates whose outputs no scan cell observes.
+     - ``make scan-shift``
+   * - P10
+     - At power-up the enables are unknown until the reset pipeline has passed.
+     - note
+     - As in release 1.2: an edge with an unknown enable writes nothing.
+     - ``make xcheck``, ``test=reset_core``, ``test=reset_axil``
+   * - P11
+     - Glitches and races on the gated clock.
+     - note
+     - None with a latch-based gate whose setup and hold are met.
+     - sign-off ``slack``
+   * - P12
+     - The flow resizes the RTL's ICGx2 to a larger ICG, which equivalence must accept.
+     - risk
+     - The register gates' copies are resized in the same way since release 1.1.
+     - sign-off ``equiv``
+   * - P13
+     - The 19.5 mW saving rests on the macros' Liberty charging every clock edge, counts idle cycles of
+       the whole workload run, and leaves out the larger gates.
+     - note
+     - The plan states the dependence on the model and gives the saving as an estimate. The release
+       figure is the sign-off power check's.
+     - sign-off ``power`` and ``goals``
+   * - P14
+     - The FST result row is enabled in 99.8% of the cycles, so its gate saves almost nothing and adds
+       a setup check to the engine's enable.
+     - note
+     - Kept, so that every SRAM wrapper is the same and every SRAM clock is a leaf of the same kind.
+     - sign-off ``slack`` at that gate

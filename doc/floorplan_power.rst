@@ -170,7 +170,8 @@ BUFx16f at the leaves, and add these steps of our own around it:
 
 - Every clock gate except the divider's is copied once for each group of its registers, split by
   location until a group holds at most 16 registers; a group of six or more is also split until it
-  spans at most 40 um of width plus height. Each copy is placed among its registers. A copy keeps
+  spans at most 40 um of width plus height, and a smaller one until it spans at most 80 um. Each
+  copy is placed among its registers. A copy keeps
   the enable and test enable of its original, so the function is unchanged (equivalence is checked
   at sign-off). Copies with more than 8 loads are ICGx8DC, those with 4 to 8 are ICGx4, and those
   with one to three keep the ICGx2 of the RTL. Groups of 24 had left 30 register clock pins at
@@ -189,14 +190,15 @@ BUFx16f at the leaves, and add these steps of our own around it:
   gets siblings on its input net, each taking the loads on its side. Every buffer above the
   leaves is a BUFx24 and stands at the centre of its loads.
 - Each SRAM is clocked through a clock gate of its own (see Power below). The eleven gates' clock
-  pins are taken off the clock net before the tree. Afterwards each gate becomes an ICGx8DC beside
-  the macro's pin, since the ICGx2 of the RTL gave the pin 120 ps of slew, and gets a buffer of its
-  own fed from the net above the nearest register leaf, so that the SRAM passes as many stages as
-  a register. Where the driver of that net stands more than 20 um from the pin, a BUFx24 beside
-  that driver, fed one level higher, carries the long wire instead, so the driver's other loads do
-  not see it. Once the tree is legal, each SRAM buffer takes the size that brings its SRAM nearest
-  the median register arrival, and an SRAM still more than 15 ps behind it is fed one level higher
-  and sized again, because the gate adds a stage.
+  pins are taken off the clock net before the tree. Afterwards each gate is placed beside its
+  macro's clock pin and fed from the net above the nearest register leaf, so that it stands where
+  a leaf buffer would and the SRAM passes as many stages as a register. Where the driver of that
+  net stands more than 20 um from the pin, a BUFx24 beside that driver, fed one level higher,
+  carries the long wire instead, so the driver's other loads do not see it. Once the tree is
+  legal, each gate takes the size, ICGx2 to ICGx8DC, that brings its SRAM nearest the median
+  register arrival. In trials of the tree on one placement, the ICGx2 of the RTL gave the pin
+  120 ps of slew, a buffer leaf in front of an ICGx8DC left the SRAMs 30 to 48 ps behind the median
+  register, and the gate alone in the leaf's place left them 0 to 32 ps behind it at SS.
 - The builder's double-spacing rule is taken off every net that drives a register or an SRAM.
 
 The tree stage sees the clock wires estimated with M5's resistance everywhere. After routing

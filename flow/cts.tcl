@@ -104,7 +104,8 @@ proc split_by_location { members limit { extent 0 } } {
   set ys [lmap member $members { lindex $member 2 }]
   set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
   set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
-  if { [llength $members] <= $limit && ($extent == 0 || [llength $members] < 6 || $width + $height <= $extent) } {
+  set reach [expr { [llength $members] < 6 ? 2 * $extent : $extent }]
+  if { [llength $members] <= $limit && ($extent == 0 || $width + $height <= $reach) } {
     return [list $members]
   }
   set axis [expr { $width >= $height ? 1 : 2 }]
@@ -140,10 +141,12 @@ foreach inst [$block getInsts] {
     lassign [$iterm getAvgXY] found x y
     lappend members [list $iterm $x $y]
   }
-  # Groups of six or more also stop at 40 um of width plus height. Run 7's copies spanned up to
-  # 119 um, and the registers at the far end of the widest were the latest sinks and had the worst
-  # clock slew. Run 9 split groups of any size, and its copies of one and two registers were the
-  # earliest and the latest sinks after routing.
+  # Groups of six or more also stop at 40 um of width plus height, smaller ones at 80 um. Run 7's
+  # copies spanned up to 119 um, and the registers at the far end of the widest were the latest
+  # sinks and had the worst clock slew. Run 9 split groups of any size at 40 um, and its copies of
+  # one and two registers were the earliest and the latest sinks after routing. In a trial of
+  # release 1.3's RTL a copy of three registers spanned about 100 um and its far register came
+  # 403 ps after the clock at SS, 50 ps after any other.
   set groups [split_by_location $members 16 [expr { 40 * $dbu }]]
   foreach group [lrange $groups 1 end] {
     set count [llength $group]
@@ -239,12 +242,12 @@ if { [llength $padding] > 0 } {
 }
 
 # SRAM CLOCK PINS ON THE REGISTER TREE
-# Each SRAM gets a buffer of its own beside its clock pin, fed from the net above the nearest
+# Each SRAM's clock gate stands beside its clock pin, fed from the net above the nearest
 # leaf that clocks registers on the same clock net, so it passes as many stages as a register.
 # Its size is chosen once the tree is legal. In run 7 the SRAMs more than 20 um from that leaf
 # were fed one level higher through a BUFx24 halfway along the wire, and the trie banks came out
-# as the earliest sinks after routing (5 ps ahead of the earliest register). Clock gates end the
-# search, so an SRAM never hangs behind a gate.
+# as the earliest sinks after routing (5 ps ahead of the earliest register). Register clock gates
+# end the search, so an SRAM never hangs behind one.
 proc is_tree_buffer { inst } {
   return [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]
 }
@@ -684,18 +687,12 @@ foreach entry $sram_clock {
     $branch setPlacementStatus PLACED
     set feed $branch_net
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_$first_vt] sram_clkbuf_$sram_index]
-  set leaf [odb::dbNet_create $block sram_clknet_$sram_index]
-  $leaf setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $leaf
-  # The RTL's ICGx2 gave the SRAM pin 120 ps of slew and put it 90 ps behind the median register.
+  # The SRAM's clock gate stands beside its pin in place of a leaf buffer. The RTL's ICGx2 gave the
+  # pin 120 ps of slew, and a buffer in front of the gate put the SRAM a stage behind the registers.
   set gate [lindex $entry 2]
   $gate swapMaster [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_$first_vt]
-  [$gate findITerm CLK] connect $leaf
+  [$gate findITerm CLK] connect $feed
   [[$gate findITerm GCLK] getNet] setSigType CLOCK
-  $buffer setLocation [expr { round($pin_x) }] [expr { round($pin_y) }]
-  $buffer setPlacementStatus PLACED
   $gate setLocation [expr { round($pin_x) }] [expr { round($pin_y) }]
   $gate setPlacementStatus PLACED
   puts $hung [format "%-40s %-44s %-44s %8.1f" [$inst getName] [$best getName] [$feed getName] [expr { $best_distance / double($dbu) }]]
@@ -827,10 +824,10 @@ repair_design
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 
-# SRAM CLOCK BUFFER SIZES
-# Beside the pin, the buffer drives one short wire, so its size sets its delay with little
+# SRAM CLOCK GATE SIZES
+# Beside the pin, the gate drives one short wire, so its size sets its delay with little
 # effect on slew. Each takes the size that brings its SRAM nearest the median register arrival.
-# An SRAM's buffer feeds its clock gate, and the SRAM's own pin is the sink.
+# A buffer's sinks are the pins on its output net, a clock gate's those on its gated net.
 proc sink_pins { inst } {
   set pins {}
   set output [$inst findITerm Y]
@@ -838,17 +835,7 @@ proc sink_pins { inst } {
     set output [$inst findITerm GCLK]
   }
   foreach iterm [[$output getNet] getITerms] {
-    if { ![$iterm isInputSignal] } {
-      continue
-    }
-    set load [$iterm getInst]
-    if { [string match ICG* [[$load getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK" } {
-      foreach gated [[[$load findITerm GCLK] getNet] getITerms] {
-        if { [$gated isInputSignal] } {
-          lappend pins [get_pins [$gated getName]]
-        }
-      }
-    } else {
+    if { [$iterm isInputSignal] } {
       lappend pins [get_pins [$iterm getName]]
     }
   }
@@ -905,27 +892,26 @@ set arrivals [lsort -real $arrivals]
 set target [lindex $arrivals [expr { [llength $arrivals] / 2 }]]
 set buffer_sizes {BUFx24 BUFx16f BUFx12f BUFx12 BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2}
 set sram_sizes [open $out_dir/cts_sram_sizes.txt w]
+puts $sram_sizes [format "%-40s %-22s %10s %8s" sram gate arrival_ps slew_ps]
+set gate_sizes {ICGx8DC ICGx6p67DC ICGx5p33DC ICGx4DC ICGx4 ICGx3 ICGx2p67DC ICGx2}
 set sram_raised 0
-puts $sram_sizes [format "%-40s %-20s %-22s %10s %8s %10s" sram buffer gate arrival_ps slew_ps gate_ps]
-for { set index 0 } { $index < [llength $sram_clock] } { incr index } {
-  set buffer [$block findInst sram_clkbuf_$index]
-  set gate [lindex $sram_clock $index 2]
-  best_size $buffer $buffer_sizes $target
-  lassign [sink_timing [sink_pins $buffer]] early late slew
-  # The gate adds a stage, so an SRAM still more than 15 ps behind the median is fed one tree
-  # level higher and sized again.
-  set feed_driver [leaf_driver [[$buffer findITerm A] getNet]]
+foreach entry $sram_clock {
+  set gate [lindex $entry 2]
+  best_size $gate $gate_sizes $target
+  lassign [sink_timing [sink_pins $gate]] early late slew
+  # A gate is slower than the leaf buffer it stands for, so an SRAM still more than 15 ps behind
+  # the median is fed one tree level higher and sized again.
+  set feed_driver [leaf_driver [[$gate findITerm CLK] getNet]]
   if { $early - $target > 15 && [is_tree_buffer $feed_driver] && [$feed_driver getName] ne "clk_pin_root" } {
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect [[$feed_driver findITerm A] getNet]
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect [[$feed_driver findITerm A] getNet]
     estimate_parasitics -placement
-    best_size $buffer $buffer_sizes $target
-    lassign [sink_timing [sink_pins $buffer]] early late slew
+    best_size $gate $gate_sizes $target
+    lassign [sink_timing [sink_pins $gate]] early late slew
     incr sram_raised
   }
-  set gate_arrival [get_property [get_pins [[$gate findITerm CLK] getName]] arrival_max_rise]
-  puts $sram_sizes [format "%-40s %-20s %-22s %10.1f %8.1f %10.1f" [[lindex $sram_clock $index 0] getName] \
-    [[$buffer getMaster] getName] [[$gate getMaster] getName] $early $slew $gate_arrival]
+  puts $sram_sizes [format "%-40s %-22s %10.1f %8.1f" [[lindex $entry 0] getName] [[$gate getMaster] getName] \
+    $early $slew]
 }
 puts $sram_sizes [format "median register arrival %.1f ps, SRAMs fed a level higher %d" $target $sram_raised]
 close $sram_sizes

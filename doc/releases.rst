@@ -1,0 +1,262 @@
+Releases
+========
+
+Sopris-FSE has been released three times, each from one commit whose build ended in SIGNOFF PASS.
+Release 1.0 is the first signed-off layout. Release 1.1 keeps its RTL and adds spare cells and new
+hand-off views. Release 1.2 changes the specification in two places, through the RTL and a
+metal-only ECO on release 1.1's final database. Release 1.3 is in progress.
+
+Release 1.3
+-----------
+
+Release 1.3 clocks each SRAM through a clock gate of its own to save power (*Floorplan and power
+grid*, Power). It is built from the current ``rtl/`` by ``make signoff``, and its run record is
+``runs/11-release-1.3.rst``. It is not signed off.
+
+Release 1.2
+-----------
+
+Release 1.2 is **signed off at commit e5609ff**, which run 18 built. The commits after it change
+only documents, run records and ``runs/signoff.csv``, which the record run renewed. The run record
+is ``runs/10-release-1.2.rst``.
+
+It changes the specification in two places. An AGE_TIMEOUT of 0 disables aging, and ID reads
+0x46530002 (interface document, Registers and Requests that meet). The change is made in ``rtl/``
+and, on release 1.1's final database, by a metal-only ECO that uses 18 spare gates and changes only
+metal and via layers (*Release 1.2 metal-only change*). Compared with release 1.1, it also moves the
+clock pins of the four spare flops of cluster 0 to a nearer ``axil_clk`` leaf (clock-pin slew at TT
+36.0 ps, from 57.2), and its Liberty models have an input slew index of 5 to 320 ps.
+
+How it is built
+~~~~~~~~~~~~~~~
+
+Release 1.2 is built by ``make release-1.2`` at commit e5609ff, which builds the base from release
+1.1's commit and then the ECO on its final database:
+
+- ``make base`` rebuilds release 1.1's final database from the sources of commit bdc3bad. They are
+  taken from the repository's history by ``git archive`` into ``build/base/src``, whose make runs
+  with ``build/base/build`` as its build folder and ``ROUTE_THREADS=10``, through the ECO round, the
+  clock tree checks and the spare check. A shallow clone lacks the commit and cannot build it.
+- ``make metal-eco`` applies the metal-only ECO to the base's final database. It routes
+  incrementally, and routes every signal net again from the guides if router markers are left.
+- ``metal-eco-check`` and its selftest simulate the patch against the resynthesised RTL.
+- The GDS and views are written from the ECO database, and the project's own checks and the whole
+  sign-off run follow. The before-and-after timing of the changed paths (``metal-eco-timing``) and
+  both view comparisons run beside the sign-off run.
+
+At commit e5609ff, ``rtl/`` holds the release 1.2 RTL, so ``make signoff`` there builds that RTL
+through the whole flow and gives a new layout. That layout is not release 1.2, and its sign-off run
+fails the ``[frozen]`` check against release 1.1's database.
+
+Run 18
+~~~~~~
+
+Run 18 was ``make release-1.2`` from an empty ``build/`` in one uninterrupted run at
+``ROUTE_THREADS=10``. It ran from 12:42 to 17:43 (5 hours), with the sign-off run ending at 17:35
+and the view comparisons beside it at 17:43, and ended with status 0. The base it rebuilt from
+release 1.1's sources gave every figure of run 13.
+
+On the ECO database the whole sign-off run ended in SIGNOFF PASS with 31 checks passing. Among them
+were ``frozen`` (12 of 12, with no cell added, removed, resized or moved), ``equiv`` and ``rtl``
+against the new RTL, ``gatesim`` (24 of 24 on the ECO netlist, the new runs included), ``slack``
+(setup +25.0 ps at SS), ``routing``, ``drc``, ``lvs``, ``mutants``, ``faults`` (18 of 18) and
+``record``. Then ``signoff run signoff/sopris_fse.toml --record`` (SIGNOFF PASS, 30 passed) wrote
+``runs/signoff.csv``, and ``--release`` ended in SIGNOFF PASS with 31 checks passing.
+
+Every project check passes on the ECO database. These are the patch simulation and its selftest,
+the clock tree, the spare check, scan shift, the four-state reset check on the RTL and the ECO
+netlist, the SLVT check, the views' read-back and ``views-compare``.
+
+Runs 15 to 17
+~~~~~~~~~~~~~
+
+Run 15, the first ECO, used one AO22 for way 0's 13 loads. Its sign-off run failed ``slack``
+(-10.6 ps at SS), a setup miss of 10.6 ps at ``fst_probe_ready``. The patch now doubles a gate
+that takes more than six loads and splits the loads by place, which gave that path +61.2 ps after
+extraction. Runs 16 and 17 ended without figures, at a session's end and at a restart of the
+machine.
+
+Open items at release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The SRAMs have typical views only, so the figures marked as estimates and the Liberty models are
+  estimates.
+- ``rst_n`` through release 1.2's models is 2.6 ps optimistic for setup at SS against the netlist
+  view (run 18, ``make views-compare-top``), since a Liberty pin capacitance cannot carry the
+  shielding of the port wire (*Integration notes*, Models in a top).
+- The views' shift SDC differs in form from sign-off's, because ``scan_mode`` meets the divider
+  gate's test enable without a buffer at the port, and a buffer needs a new layout (*Integration
+  notes*, Shift in plain OpenSTA).
+- The views read in plain OpenSTA differ from sign-off by up to 3.1 ps on port paths at SS (hold
+  +32.5 against +29.4 ps). The port budgets count from the mean clock arrival, which plain OpenSTA
+  takes with the SRAM clock pins in (*Integration notes*, Port budgets).
+- The abstract and models have not been used in a top-level run.
+
+Release 1.1
+-----------
+
+Release 1.1 keeps release 1.0's frozen RTL, targets and locked limits, and changes the layout and
+the hand-off views:
+
+- 68 clusters of spare cells (20 gates, 4 scan flops and a tie each) for metal-only ECOs are placed
+  in free sites after legalisation, so that no design cell moved (*Floorplan and power grid*, Spare
+  cells). ``make check-spares`` holds every point of the standard-cell area to a spare of each kind
+  within 30 um.
+- Liberty models are written from the block's own timing by ``scripts/liberty_model.tcl``. There is
+  a max and a min file for each corner and mode, func and shift, with arcs on every signal port (the
+  AXI4-Lite ports against ``clk``), the SDC's derates, no driving cell, and ``VDD`` and ``VSS`` as
+  supply pins. ``make views-compare`` compares every arc with the block, and
+  ``make views-compare-top`` times a top with a register on every port around the model and around the
+  netlist.
+- The shift SDC of the views is a form that plain OpenSTA times through the clock gates
+  (``constraints/sopris_fse_shift_sta.sdc``). With the old form, plain OpenSTA left 10,068 endpoints
+  unconstrained and read false hold misses. The read-back now fails on any unconstrained endpoint.
+  Sign-off keeps the old form, which holds ``scan_mode`` at its port (*Integration notes*).
+- The abstract check holds every pin to a routing track of its layer.
+
+Sign-off
+~~~~~~~~
+
+Release 1.1 was **signed off at commit bdc3bad**. It was built by ``make signoff ROUTE_THREADS=10``,
+and then ``signoff run signoff/sopris_fse.toml --record`` and ``--release`` were run on the
+database, each in a run of its own. On run 13's database the ``--release`` run ended in SIGNOFF PASS
+with 30 checks passing, after the ``--record`` run (SIGNOFF PASS, 29 passed) had written
+``runs/signoff.csv``.
+
+The sign-off run inside ``make signoff`` passed every check but ``record`` (29 passed), which holds
+the main figures within 2% of ``runs/signoff.csv``. That file then held release 1.0's figures, and
+the spare cells add 3.0% of cell area, as planned (8,375.0 um2 against release 1.0's recorded
+8,130.7, +3.0%). The record was therefore renewed in a run of its own, as the sign-off tool asks
+after a change that moves the figures.
+
+Every project check passes on the database. These are the clock tree at every corner, the spare
+cells, scan shift, the four-state reset check, the SLVT check and the views' read-back and
+comparison. ``signoff/pending`` is empty. Later commits change only documents, the run records and
+the stage input lists of placement and read-back (8dd39d1).
+
+Run 13
+~~~~~~
+
+Run 13 built release 1.1 from an empty ``build/``. It started ``make signoff ROUTE_THREADS=10`` at
+commit 1d14985 and was stopped after the ECO round, then continued at 2a959ef and at bdc3bad, which
+change only the views, their checks and the shift SDC of the views and of sign-off. Every stage up
+to the ECO round was found up to date by content. The run record is ``runs/09-release-1.1.rst``.
+
+On a machine shared with other sessions, run 13 took 2 hours 49 minutes to the ECO round's extracted
+database (placement 13, route 81, ECO round 67 minutes).
+
+.. list-table:: Targets against measured results, run 13 (release 1.1, commit bdc3bad)
+   :header-rows: 1
+   :widths: 30 18 24 28
+
+   * - Target
+     - Limit
+     - Measured
+     - Source
+   * - Zero-contention latency of the reference lookup
+     - 15 cycles
+     - 15 cycles
+     - sign-off run
+   * - Cycles per lookup times contexts
+     - 64
+     - 3.27 x 8 = 26
+     - sign-off run
+   * - Bench runs, mutants caught, review faults caught
+     - all pass, 85% and 70%, all
+     - 15 of 15, 30 of 30 and 20 of 20 in control logic, 12 of 12
+     - sign-off run
+   * - Line and branch coverage
+     - 90%
+     - 99.7%, 99.6%
+     - sign-off run
+   * - Design review cases R1 to R15
+     - each with a passing test or run
+     - R1 to R7 and R10 to R15 pass in the bench, R8 and R9 in the flow
+     - ``doc/design_review.rst``
+   * - SLVT instances in any checkpoint netlist
+     - 0
+     - 0 at every checkpoint (163,482 instances with fill)
+     - ``scripts/check_slvt.tcl``
+   * - Setup at SS, 0.63 V, 100 C (estimate where SRAMs are on the path)
+     - 0 ps
+     - +22.2 ps (+9.3 ps before the ECO round)
+     - sign-off run
+   * - Hold at SS, TT and FF (estimate where SRAMs are on the path)
+     - 0 ps
+     - +29.4, +18.2 and +7.6 ps
+     - sign-off run
+   * - Clock insertion at SS (core, divided; SRAM pins among the sinks)
+     - 350 ps, 420 ps
+     - 334.0 ps and 278.9 ps, final, extracted
+     - ``scripts/check_clock_tree.tcl``
+   * - Clock skew at SS, TT, FF (SRAM pins among the sinks)
+     - 80 ps
+     - 63.1, 54.5 and 50.2 ps
+     - ``scripts/check_clock_tree.tcl``
+   * - Clock-pin slew at TT
+     - 60 ps
+     - 57.2 ps, at a spare flop's clock pin
+     - sign-off run
+   * - Detailed routing, DRC, LVS
+     - no violation
+     - 0 router markers after the route and the ECO round, routing, drc and lvs pass
+     - sign-off run, route and ECO logs
+   * - Outline
+     - die area 37,184 to 37,186 um2
+     - die 172.152 x 216.000 um, 37,185 um2, core 167.832 x 211.680 um
+     - goals check, sign-off run
+   * - Pins by edge, layer and track, abstract obstructions, supply pins
+     - as planned
+     - 30 of 30 abstract items (668 of 668 pins on tracks), all 66 floorplan items
+     - ``scripts/check_lef_pins.tcl``, ``check_floorplan.tcl``
+   * - Scan shift through every chain
+     - all 16
+     - 16 of 16 on the final netlist, no spare flop on a chain
+     - ``scripts/scan_shift.sh``
+   * - No unknown control output after reset, each release order
+     - 3 of 3
+     - 3 of 3
+     - ``scripts/xcheck.sh``
+   * - Static IR drop per rail (estimate, SRAM power)
+     - 3%
+     - 1.43% on VDD (10.0 mV), 1.29% on VSS, 54.7 mW on the reference workload
+     - sign-off run
+   * - Placed instances (spare cells counted apart)
+     - about 48,000
+     - 46,883 after placement, 54,040 after the tree, 54,644 final, each without the 1,700
+       spare cells and ties (233.0 um2, 3.4% of the cell area) and the 11 spare clock buffers
+     - flow summaries
+   * - Spare cells for metal-only ECOs
+     - 20 gates and 4 flops within 30 um of every point
+     - 68 clusters, 1,360 gates and 272 flops; every point of 20,977 sampled every 1 um has them, the farthest nearest spare 25.7 um away
+     - ``scripts/check_spares.tcl``
+   * - Liberty models against the block, every arc at every table point
+     - within 0.5 ps
+     - every arc within 0.001 ps, 12 of 12 models, 2,644 arcs and 23,796 table points each
+     - ``make views-compare``
+   * - Views read back in plain OpenSTA, both modes, every corner
+     - no unconstrained endpoint, hold as sign-off
+     - 0 unconstrained endpoints in 6 of 6 sessions, hold +32.5, +18.2 and +7.6 ps at SS, TT and FF in both modes
+     - ``scripts/read_views.tcl``
+
+Every figure is from run 13 unless the row names another run. Figures that rest on the SRAMs'
+typical-only models are estimates: setup and hold wherever an SRAM is on the path, clock insertion
+and skew where SRAM pins are sinks, power and IR drop. The SDC's 10% derate on SRAM cell delays and
+5% on every other cell and net stand in for the missing corners.
+
+Release 1.0
+-----------
+
+Release 1.0 was **signed off at commit 914c985**, built by run 10 (and repeated by run 11). The run
+record is ``runs/08-release.rst``. It was built by ``make signoff ROUTE_THREADS=10``, and then
+``signoff run signoff/sopris_fse.toml --record`` and ``--release`` were run on the database, each in
+a run of its own. The sign-off run inside ``make signoff``, the release run and the record run each
+ended in SIGNOFF PASS with 30 checks passing.
+
+Run 10 took 1 hour 50 minutes (placement 6 minutes, route 38, ECO round 34, own checks and sign-off
+22). The same build at commit 911ef67, from a fresh checkout on another machine of the same kind,
+took 3 hours 4 minutes (placement 12, route 66, ECO round 52, own checks and sign-off 40) and gave
+the same SIGNOFF PASS with 30 checks passing.
+
+Release 1.0 stays buildable from commit 914c985. Run 12 rebuilt it to routing on this machine with
+the same figures.
