@@ -45,7 +45,8 @@ foreach cell [get_cells -hierarchical *] {
   incr macros
   set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == clk"]
   set driver [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
-  if { ![string match ICG* [get_property [get_cells -of_objects $driver] ref_name]] } {
+  # Before the tree an SRAM's clock pin is on the port's net and has no cell driving it.
+  if { [llength $driver] == 0 || ![string match ICG* [get_property [get_cells -of_objects $driver] ref_name]] } {
     continue
   }
   foreach pin [list $clock_pin $driver] {
