@@ -373,11 +373,18 @@ The SRAM gates alone take the block well under the 49.2 mW goal, so they are the
 we route. On silicon the saving depends on the memory's deselected power, which a compiled SRAM
 keeps small without a gate. The figure here is what the kit's models and the fixed 1.5 mW give.
 
+Run 20 (release 1.3, ``runs/11-release-1.3.rst``) measured 34.61 mW on the workload, against 54.73 mW
+for the same RTL without the gates (run 19). The SRAMs' Liberty power fell from 26.69 to 7.12 mW, as
+planned, and the tree lost the 11 SRAM leaf buffers (clock buffers 6.12 to 5.80 mW). The FST result
+row's gate saves nothing, because the sweep keeps that row busy.
+
 We judge measures before routing with ``scripts/power_estimate.tcl`` (``make power-estimate``):
 OpenSTA's ``report_power`` at TT on a placed or routed database, with the activity of an earlier
 sign-off run on every pin of the same name, and the clock pin of a gated SRAM at the duty of its
 chip enable there. No clock is defined in that session, since OpenSTA gives every pin of a clock
-network the clock's own activity and would hide the gated SRAM clocks.
+network the clock's own activity and would hide the gated SRAM clocks. On run 19's routed database it
+read 0.3% under the sign-off check. Before the tree it does not serve, because every clock pin still
+hangs on the port's net.
 
 Spare cells
 -----------

@@ -4,14 +4,19 @@ Releases
 Sopris-FSE has been released three times, each from one commit whose build ended in SIGNOFF PASS.
 Release 1.0 is the first signed-off layout. Release 1.1 keeps its RTL and adds spare cells and new
 hand-off views. Release 1.2 changes the specification in two places, through the RTL and a
-metal-only ECO on release 1.1's final database. Release 1.3 is in progress.
+metal-only ECO on release 1.1's final database. Release 1.3 is built but not signed off.
 
 Release 1.3
 -----------
 
 Release 1.3 clocks each SRAM through a clock gate of its own to save power (*Floorplan and power
 grid*, Power). It is built from the current ``rtl/`` by ``make signoff``, and its run record is
-``runs/11-release-1.3.rst``. It is not signed off.
+``runs/11-release-1.3.rst``. It is **not signed off**. Run 20 built commit 8f86ad2 from an empty build
+folder in one make run, and its sign-off run ended in SIGNOFF FAIL with 28 checks passing. The power on
+the workload is 34.61 mW, against 54.66 mW for release 1.2 and the 49.2 mW goal. Two port paths from
+``axil_rst_n`` miss, setup at SS by 5.2 ps into ``u_axil_reset.stage[0]`` and hold at FF by 0.5 ps into
+``u_both_reset.stage[0]``, after the ECO round's hold repair. The own clock check reads 356.4 ps of
+core_clk insertion at SS, over the 350 ps target. The record and release runs were not made.
 
 Release 1.2
 -----------
@@ -19,6 +24,50 @@ Release 1.2
 Release 1.2 is **signed off at commit e5609ff**, which run 18 built. The commits after it change
 only documents, run records and ``runs/signoff.csv``, which the record run renewed. The run record
 is ``runs/10-release-1.2.rst``.
+
+.. list-table:: Release 1.2 targets against run 18
+   :header-rows: 1
+   :widths: 38 18 44
+
+   * - Target
+     - Limit
+     - Run 18
+   * - Setup at SS, TT and FF (sign-off run)
+     - 0 ps
+     - +25.0, +71.0 and +94.2 ps; the changed paths +61.2 ps at SS (``fst_probe_ready``, +114.0 in
+       the base)
+   * - Hold at SS, TT and FF (sign-off run)
+     - 0 ps
+     - +30.2, +19.0 and +5.7 ps
+   * - Only metal and vias changed (``frozen``: base layers, placement, ports, pins, pin order,
+       outline, grid layers)
+     - unchanged
+     - 12 of 12 items pass; 0 cells added, removed, resized or moved
+   * - Patched netlist equal to the resynthesised RTL
+     - proved
+     - ``equiv`` 6 of 6, and 0 of 9,839 points differ in ``eco/check_patch.py``
+   * - Router markers, DRC, LVS
+     - none
+     - 20 after the incremental route, 0 after the full route of the signal nets; ``routing``,
+       ``drc`` and ``lvs`` pass
+   * - Clock insertion and skew at SS (core_clk; own check)
+     - 350 and 80 ps
+     - 333.2 and 61.9 ps (53.5 and 49.2 ps skew at TT and FF)
+   * - Clock-pin slew at TT
+     - 60 ps
+     - 36.0 ps (57.2 ps in release 1.1)
+   * - Spares of each kind within 30 um after the ECO
+     - as release 1.1
+     - 18 used, every kind within 26.9 um of every point
+   * - Scan shift, four-state reset on the ECO netlist, SLVT
+     - 16, 3, 0
+     - 16 of 16, 3 of 3, 0 of 163,482
+   * - Bench on the ECO netlist, new runs included; mutants; faults; coverage
+     - all pass, 85% and 70%, all, 90%
+     - ``gatesim`` 24 of 24, mutants 100%, ``faults`` 18 of 18, lines 99.7% and branches 99.6%
+   * - IR drop, power, port skew
+     - 3%, none, 58.8 ps
+     - 1.43% (10.0 mV), 54.7 mW, 24.7 ps
 
 It changes the specification in two places. An AGE_TIMEOUT of 0 disables aging, and ID reads
 0x46530002 (interface document, Registers and Requests that meet). The change is made in ``rtl/``

@@ -1,5 +1,5 @@
 Runs 19 and 20: release 1.3, SRAM clock gates for power
-======================================================
+=========================================================
 
 Release 1.3 takes release 1.2's RTL through the whole flow again and lowers its power on the reference
 workload. Run 19 built the release 1.2 RTL as it stood (commit d406197) from an empty build folder and
@@ -172,3 +172,223 @@ once the ECO round's trim had run. The split of small copies cured it. In trial 
 ``u_fst.u_key_ram1`` at 379.6 ps, fed over a branch buffer 25 um away, and register leaves of the trie
 table at 376.0 ps, while the stage's own sizing read 340.6 ps for that SRAM. Trial 6's flow is
 release 1.3's (commit 8f86ad2).
+
+Run 20: release 1.3
+-------------------
+
+``make signoff`` ran from an empty build folder at commit 8f86ad2, in one uninterrupted make run in a
+worktree of that commit, from 21:27 to 00:52. It built every stage, wrote and read back every view,
+compared the models with the block in both modes, ran the own checks and the whole sign-off run.
+The sign-off run ended in **SIGNOFF FAIL**, 28 checks passing, with ``slack`` and ``record`` failed:
+
+.. code-block:: text
+
+   FAIL  slack        33 of 36 items passed, 699 s
+         fail setup/func/SS: -0.005209 ns (at least 0), axil_rst_n to u_axil_reset.stage[0]$_DFF_P_/D
+         fail hold/func/FF: -0.000508 ns (at least 0), axil_rst_n to u_both_reset.stage[0]$_DFF_P_/D
+         fail hold/shift/FF: -0.000508 ns (at least 0), axil_rst_n to u_both_reset.stage[0]$_DFF_P_/D
+   PASS  power        3 of 3 items passed, 1251 s
+   PASS  goals        7 of 7 items passed, 0 s
+   FAIL  record       15 of 18 items passed, 0 s
+         fail power_mw: 34.612, recorded as 54.661 (within 1.09)
+         fail setup_slack_ns: -0.005209, recorded as 0.025012 (within 0.0235)
+         fail wire_length_um: 5.546e+05, recorded as 5.429e+05 (within 1.09e+04)
+
+Both timing misses are on the ``axil_rst_n`` port, whose input budget is 940 ps late and 0 ps early
+against the mean register arrival. The ECO round's hold repair put an HB4xp67 (103 ps at SS) in front of
+``u_axil_reset.stage[0]``, which then missed setup at SS by 5.2 ps, and left the branch to
+``u_both_reset.stage[0]`` (an OR2 and an HB1xp67) 0.5 ps short of hold at FF. Every other endpoint of
+21,187 meets setup and hold in both modes at every corner. The ``record`` check fails as expected
+after a change that moves the main figures, and its renewal (``--record``) was not run, nor
+``--release``, since the timing misses would fail the release run too. Release 1.3 is not signed off.
+
+The power goal is met: 34.61 mW against 49.2 mW, 36.7% below release 1.2.
+
+.. list-table:: Release 1.3 (run 20) against release 1.2 (run 18) and the baseline (run 19)
+   :header-rows: 1
+
+   * - figure
+     - run 18
+     - run 19
+     - run 20
+   * - power on the workload
+     - 54.66 mW
+     - 54.73 mW
+     - 34.61 mW
+   * - SRAMs (Liberty, then the fixed 16.5 mW)
+     - 26.70 + 16.50
+     - 26.69 + 16.50
+     - 7.12 + 16.50
+   * - clock (sign-off split)
+     - 7.05 mW
+     - 7.11 mW
+     - 6.82 mW
+   * - sequential, combinational
+     - 3.11, 1.31 mW
+     - 3.11, 1.32 mW
+     - 3.00, 1.17 mW
+   * - internal, switching, leakage
+     - 32.15, 4.55, 1.46 mW
+     - 32.21, 4.56, 1.46 mW
+     - 12.39, 4.26, 1.46 mW
+   * - energy of the workload
+     - 612.2 nJ
+     - not run
+     - 387.7 nJ
+   * - setup at SS, TT, FF
+     - +25.0, +71.0, +94.2 ps
+     - not run
+     - -5.2, +51.9, +81.7 ps
+   * - hold at SS, TT, FF
+     - +30.2, +19.0, +5.7 ps
+     - not run
+     - +20.5, +6.0, -0.5 ps
+   * - core_clk insertion and skew at SS (own check)
+     - 333.2, 61.9 ps
+     - 348.1, 95.4 ps before the trim (ECO round)
+     - 356.4, 64.2 ps
+   * - skew at TT and FF (own check)
+     - 53.5, 49.2 ps
+     - not run
+     - 56.5, 52.7 ps
+   * - clock-pin slew at TT, port skew (sign-off)
+     - 36.0, 24.7 ps
+     - not run
+     - 38.9, 29.7 ps
+   * - IR drop
+     - 1.43% (10.0 mV)
+     - not run
+     - 1.46% (10.2 mV)
+   * - cell area, utilisation
+     - 8,375.0 um2, 58.4%
+     - not run
+     - 8,378.6 um2, 58.5%
+   * - logic cells, placed cells, registers
+     - 38,066, 51,323, 9,539
+     - not run
+     - 37,842, 51,382, 9,539
+   * - LVT and RVT instances (final netlist, fill and taps included)
+     - 55,679 and 107,792
+     - not run
+     - 55,856 and 107,760
+   * - SLVT
+     - 0
+     - not run
+     - 0 of 163,627
+   * - spares, farthest nearest free spare
+     - 26.9 um (18 used)
+     - not run
+     - 25.7 um, none used
+   * - wire length, vias, router markers
+     - 542,904 um, 568,309, 0
+     - not run
+     - 554,602 um, 570,210, 0
+
+Run 18 is the metal-only ECO of release 1.1's layout, so its cells are release 1.1's. Run 20's RTL adds
+the 11 SRAM gates, and the flow's repair and tree differ from run 18's from placement on.
+
+.. list-table:: Measures, planned and measured
+   :header-rows: 1
+
+   * - measure
+     - planned saving
+     - measured (run 19 to run 20)
+   * - a clock gate for each SRAM
+     - 19.5 mW less 0.1 mW for the gates
+     - SRAMs' Liberty power 26.69 to 7.12 mW (-19.57), the 11 SRAM leaf buffers gone from the tree
+       (clock buffers 6.12 to 5.80 mW), gates 0.91 to 0.96 mW; total -20.12 mW
+   * - the others in the plan
+     - not built
+     - not built
+
+The FST result row's gate saves nothing (2.415 mW, its chip enable high in 99.8% of the cycles), as
+review finding P14 expected. Register gates, tree levels and every gate's enable activity of run 20
+are in ``runs/run20_power.txt``, and run 19's in ``runs/run19_power.txt`` (both by
+``scripts/power_report.py``).
+
+Own checks on run 20
+~~~~~~~~~~~~~~~~~~~~
+
+- Clock tree, tree stage: fail, core_clk 379.6 ps at SS (``u_fst.u_key_ram1``), skew 74.0 ps.
+- Clock tree, final database: **fail**, core_clk insertion 356.4 ps at SS against 350 ps
+  (``u_trie.table_data_q[77]``, on a trie table gate copy at the north edge), skew 64.2, 56.5 and
+  52.7 ps at SS, TT and FF, ``axil_clk`` 273.1 ps. The ECO round's trim resized 9 drivers and took the
+  spread from 70.5 to 65.9 ps, but it does not aim at insertion. Run 18 had 333.2 ps.
+- Spares: pass, every kind within 30 um, farthest nearest spare 25.7 um (an inverter).
+- Scan shift: 16 of 16 chains. Four-state reset check: 3 of 3 on the RTL and on the final netlist.
+- SLVT: 0 of 163,627 instances on every stage's database and netlist.
+- Views: the abstract's pins (30 passed) and the six read-backs, and ``views-compare`` 6 of 6 within
+  0.5 ps.
+- Stale read (``scripts/stale_read_check.sh``, on the release RTL in a scratch build): 12 of 12 bench
+  runs pass with read data unknown between accesses, and a copy of the RTL that reads a rule table one
+  cycle late fails ``test=axil`` and ``test=reset_core``, which pass without the check.
+
+Wall time of run 20
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - end
+     - minutes
+   * - platform, synthesis, floorplan, grid
+     - 21:29
+     - 2
+   * - placement
+     - 21:40
+     - 11
+   * - tree
+     - 21:45
+     - 5
+   * - route and extraction
+     - 22:47
+     - 62
+   * - ECO round and extraction
+     - 23:47
+     - 60
+   * - GDS and views
+     - 23:58
+     - 11
+   * - read-back, own checks
+     - 00:24
+     - 26
+   * - sign-off run (and the model comparison beside it)
+     - 00:52
+     - 28
+
+The GDS, views, own checks and sign-off run shared the machine with the metal ECO trial below
+(8 threads, 23:47 to 00:35), so their times are longer than alone.
+
+Metal ECO trial on the release 1.3 layout
+-----------------------------------------
+
+``eco/trial_points.py`` wrote a patch that puts two free spares (a NAND2 with both inputs tied together
+and an inverter) in front of the D pins of ``u_axil.axil_rdata[0]``, ``[1]``, ``u_fst.s3_write`` and
+``u_ctx_store.context_bucket_index[205]``, and ``eco/metal_eco.tcl`` ran it on a copy of run 20's final
+database (scratch folder, 8 threads, 23:47 to 00:35). It used 8 spares and touched 19 nets, and moved
+the four spare flop clock pins of cluster 0 as release 1.2's script does. The incremental route
+stopped in its first pass with DRT-1231 again, this time on
+``u_rule.table_data_q[192]$_DFF_P_/SE``, a scan enable pin on a net that the patch does not touch. The
+script destroyed that net's wires and routed again, which ended after 64 iterations with 21 markers
+(9 metal spacing, 9 shorts, 3 end-of-line keep-outs). So DRT-1231 comes back on the new layout, on a
+different scan pin of a flop (SI in runs 15 and 18, SE here). Its cause was not found in this session,
+and ``eco/`` is unchanged. The pin-access pass of the metal ECO recomputes access only for the
+instances it sees as changed (4,537 pins in run 18), while the detailed router later reaches pins of
+untouched flops, so stale access points on an untouched flop beside a rerouted net are the likeliest
+cause to test next.
+
+What failed or went unchecked
+-----------------------------
+
+- Sign-off ``slack``: setup -5.2 ps at SS into ``u_axil_reset.stage[0]`` and hold -0.5 ps at FF into
+  ``u_both_reset.stage[0]``, both from ``axil_rst_n``. Release 1.3 is not signed off.
+- Own clock check: core_clk insertion 356.4 ps at SS, 6.4 ps over the 350 ps target.
+- ``--record`` and ``--release`` were not run, so ``runs/signoff.csv`` still holds release 1.2's figures.
+- Run 19's ``make signoff`` stopped at its own recipe, so run 19 has no own checks and no sign-off run
+  beyond the power check.
+- The metal ECO's incremental route still ends in DRT-1231 and 21 markers.
+- The power figure rests on the macros' Liberty, which charges every clock edge, and on the fixed
+  1.5 mW for each SRAM. On silicon the saving depends on the memory's deselected power.
+- The pre-route estimate was correlated once, on run 19's routed database (0.3% under the sign-off
+  check). At placement it does not serve, since no clock tree exists yet.
