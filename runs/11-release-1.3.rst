@@ -378,6 +378,25 @@ instances it sees as changed (4,537 pins in run 18), while the detailed router l
 untouched flops, so stale access points on an untouched flop beside a rerouted net are the likeliest
 cause to test next.
 
+A remedy for the two port paths
+-------------------------------
+
+Both misses can be moved without a new footprint, so without routing. In a project STA session on run
+20's final database and SPEF (one corner a session, the flow's SDC, which reads the port paths
+against the launching register rather than the mean arrival and so gives -11.6 ps and -5.1 ps where
+sign-off gives -5.2 and -0.5), two Vt swaps were tried in memory:
+
+- ``clkbuf_leaf_169_clk_pin_root_net_regs``, the leaf of ``u_axil_reset.stage[0]``, BUFx16f LVT to
+  RVT: setup at SS into ``u_axil_reset.stage[0]`` +8.7 ps, its hold at FF -5.1 ps (10.9 ps left). The
+  leaf's other sinks are the divider's three registers, with 754 ps of setup and 34.8 ps of hold left.
+- ``hold_eco_113750`` on the branch to ``u_both_reset.stage[0]``, HB1xp67 LVT to RVT: hold at FF +2.1 ps,
+  its setup at SS -7.2 ps (11.7 ps left in that session).
+
+Applied to sign-off's figures these give about +3.5 ps and +1.6 ps. They were not built: the release
+must come from one make run from an empty build folder, and the later leaf moves ``axil_phase`` and
+the port skew, which only the sign-off run judges. The flow's ECO round, whose hold repair on global
+route estimates cost the setup, is the place for a lasting fix.
+
 What failed or went unchecked
 -----------------------------
 
