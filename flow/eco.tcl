@@ -85,14 +85,45 @@ unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 10 -setup_margin 0
 
 # HOLD LEFTOVERS
-# repair_timing can leave a few hold endpoints (RSZ-0064), such as reset pipeline inputs fed from
-# a port. Each one left gets a delay cell in front of its pin, for up to three rounds.
+# repair_timing can leave a few hold endpoints (RSZ-0064), such as the reset synchronizers' first
+# stages fed from a port, whose window between the port's setup and hold budgets is narrow. Each
+# pin left under the hold margin gets a delay cell in front of it, for up to three rounds. The
+# delay cell is chosen by trial: every HB size in both flavours is put in its place, and the
+# first, in rising delay, that meets hold by the margin and setup by 15 ps at SS is kept;
+# failing that, the one with the most slack on the weaker side. In run 20 a fixed HB4 (taken for
+# about 60 ps at SS, where it gave 103) left axil_rst_n -5.2 ps short of setup at SS, and an HB1
+# left it -0.5 ps short of hold at FF on the other synchronizer.
+set setup_keep 15.0
+set hold_margin 10.0
+set delay_cells {}
+foreach size {HB1xp67 HB2xp67 HB3xp67 HB4xp67} {
+  foreach vt {L R} {
+    set master [[ord::get_db] findMaster ${size}_ASAP7_75t_$vt]
+    if { $master eq "NULL" } {
+      error "no delay cell ${size}_ASAP7_75t_$vt"
+    }
+    lappend delay_cells $master
+  }
+}
+proc pin_slacks { pin } {
+  set setup [get_property [lindex [find_timing_paths -path_delay max -corner WC -to $pin] 0] slack]
+  set hold 1e9
+  foreach corner {BC WC} {
+    set path [lindex [find_timing_paths -path_delay min -corner $corner -to $pin] 0]
+    if { $path ne "" } {
+      set hold [expr { min($hold, [get_property $path slack]) }]
+    }
+  }
+  return [list $setup $hold]
+}
 set leftover 0
+set leftover_file [open $out_dir/eco_hold_leftovers.txt w]
+puts $leftover_file [format "%-48s %-22s %9s %9s" pin delay_cell setup_ss hold]
 for { set round 0 } { $round < 3 } { incr round } {
   set pins {}
   foreach corner {BC WC} {
     foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 100 \
-                        -endpoint_path_count 1 -slack_max 0] {
+                        -endpoint_path_count 1 -slack_max [expr { $hold_margin - 0.05 }]] {
       set pin [get_property $path_end endpoint]
       if { [lsearch -exact $pins $pin] < 0 } {
         lappend pins $pin
@@ -104,20 +135,58 @@ for { set round 0 } { $round < 3 } { incr round } {
   }
   set inserted 0
   foreach pin $pins {
-    # An HB4 costs about 60 ps at SS and an HB1 about 30, so a pin with less setup slack than
-    # the smaller one needs keeps its miss.
-    set setup_path [find_timing_paths -path_delay max -corner WC -to $pin]
-    set delay_cell HB4xp67_ASAP7_75t_L
-    if { [llength $setup_path] > 0 } {
-      set setup_slack [get_property [lindex $setup_path 0] slack]
-      if { $setup_slack < 35.0 } {
-        continue
-      } elseif { $setup_slack < 60.0 } {
-        set delay_cell HB1xp67_ASAP7_75t_L
+    # A pin with less setup slack at SS than the setup to keep takes no delay cell.
+    lassign [pin_slacks $pin] setup_before hold_before
+    if { $setup_before < $setup_keep } {
+      continue
+    }
+    set score_before [expr { min($setup_before - $setup_keep, $hold_before - $hold_margin) }]
+    set pin_name [get_full_name $pin]
+    insert_buffer -buffer_cell [[lindex $delay_cells 0] getName] -net [get_nets -of_objects $pin] \
+      -load_pins $pin -buffer_name hold_eco_$leftover -net_name hold_eco_net_$leftover
+    set pin [get_pins $pin_name]
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if { [llength $driver] != 1 } {
+      error "no single driver in front of $pin_name"
+    }
+    set cell [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    if { ![string match HB1xp67_* [[$cell getMaster] getName]] } {
+      error "the cell in front of $pin_name is [[$cell getMaster] getName], not the delay cell"
+    }
+    set chosen ""
+    set best ""
+    set best_score -1e9
+    foreach master $delay_cells {
+      $cell swapMaster $master
+      lassign [pin_slacks $pin] setup hold
+      if { $hold >= $hold_margin && $setup >= $setup_keep } {
+        set chosen $master
+        break
+      }
+      set score [expr { min($setup - $setup_keep, $hold - $hold_margin) }]
+      if { $score > $best_score } {
+        set best $master
+        set best_score $score
       }
     }
-    insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects $pin] -load_pins $pin \
-      -buffer_name hold_eco_$leftover -net_name hold_eco_net_$leftover
+    if { $chosen eq "" && $best_score <= $score_before } {
+      # No size does better than none: the cell is taken out and the pin keeps its miss.
+      set input_net [[$cell findITerm A] getNet]
+      set output_net [[$cell findITerm Y] getNet]
+      set load [sta::sta_to_db_pin $pin]
+      $load disconnect
+      $load connect $input_net
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $output_net
+      puts $leftover_file [format "%-48s %-22s %9.1f %9.1f" $pin_name none $setup_before $hold_before]
+      continue
+    }
+    if { $chosen eq "" } {
+      set chosen $best
+    }
+    $cell swapMaster $chosen
+    lassign [pin_slacks $pin] setup hold
+    puts $leftover_file [format "%-48s %-22s %9.1f %9.1f" $pin_name [$chosen getName] $setup $hold]
     incr leftover
     incr inserted
   }
@@ -125,6 +194,7 @@ for { set round 0 } { $round < 3 } { incr round } {
     break
   }
 }
+close $leftover_file
 summary "delay cells at hold leftovers %5d" $leftover
 set_dont_use $hold_cells
 
