@@ -553,6 +553,48 @@ for { set attempt 0 } { 1 } { incr attempt } {
   lappend rerouted {*}$retry_nets
 }
 
+# MARKER NETS ROUTED AGAIN
+# On run 20's database the incremental route ended with 21 markers after 64 iterations, shorts
+# and spacing between rerouted nets and wires that it kept fixed. Each signal net named in a
+# marker loses its wires and the route runs again, at most twice, before the full route of
+# eco/metal_eco_clean.tcl is needed.
+proc marker_nets { report } {
+  set block [ord::get_db_block]
+  set nets {}
+  set handle [open $report r]
+  foreach line [split [read $handle] \n] {
+    if { ![regexp {^\s*srcs:} $line] } {
+      continue
+    }
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet $name]
+      if { $net eq "NULL" } {
+        set net [$block findNet [db_name $name]]
+      }
+      if { $net eq "NULL" } {
+        error "metal ECO: marker names net $name, which is not in the database"
+      }
+      if { ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [lsearch -exact $nets $net] < 0 } {
+        lappend nets $net
+      }
+    }
+  }
+  close $handle
+  return $nets
+}
+for { set round 1 } { $round <= 2 && [drc_markers $out_dir/metal_eco_drc.rpt] > 0 } { incr round } {
+  set marker_nets [marker_nets $out_dir/metal_eco_drc.rpt]
+  if { [llength $marker_nets] == 0 } {
+    break
+  }
+  summary "markers %d, round %d: %d signal nets named in them routed again" \
+    [drc_markers $out_dir/metal_eco_drc.rpt] $round [llength $marker_nets]
+  file copy -force $out_dir/metal_eco_drc.rpt $out_dir/metal_eco_drc_$round.rpt
+  destroy_wires $marker_nets
+  lappend rerouted {*}$marker_nets
+  detailed_route -output_drc $out_dir/metal_eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
+
 summary "DRC markers, metal ECO    %8d" [drc_markers $out_dir/metal_eco_drc.rpt]
 summary "antenna nets, metal ECO   %8d" [check_antennas -report_file $out_dir/metal_eco_antennas.txt]
 if { ![design_is_routed] } {
