@@ -6,13 +6,6 @@ source $flow_dir/corners.tcl
 read_db $out_dir/5_route.odb
 set block [ord::get_db_block]
 
-set ::scan_enable_free 1
-set ::clock_tree_built 1
-read_sdc $::env(FSE_SDC)
-# Flow only: scan_en changes only in scan shift, and the shift mode times it at 10 ns. Left
-# free here so that the chains get hold repair, it must not be timed for setup at the core period.
-set_false_path -setup -from [get_ports scan_en]
-
 source $platform_dir/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
@@ -29,6 +22,14 @@ set summary_file [open $out_dir/eco_summary.txt w]
 foreach corner $corner_list {
   read_spef -corner $corner $::env(FSE_SPEF)
 }
+# The SDC is read once the parasitics are in, so that the port budgets' reference register is
+# the one nearest the extracted mean arrival, as in the sign-off run.
+set ::scan_enable_free 1
+set ::clock_tree_built 1
+read_sdc $::env(FSE_SDC)
+# Flow only: scan_en changes only in scan shift, and the shift mode times it at 10 ns. Left
+# free here so that the chains get hold repair, it must not be timed for setup at the core period.
+set_false_path -setup -from [get_ports scan_en]
 report_corners "routed, extracted"
 summary "instances, routed         %8d" [instance_count]
 report_checks -corner WC -path_delay max -group_path_count 20 -endpoint_path_count 1 \
@@ -105,13 +106,47 @@ foreach size {HB1xp67 HB2xp67 HB3xp67 HB4xp67} {
     lappend delay_cells $master
   }
 }
+# PORT BUDGETS AT EACH CORNER
+# With two corners loaded, the SDC's port budgets count from the one register nearest the mean
+# arrival at both corners, while the sign-off run, one corner a session, takes the register nearest
+# that corner's mean. On run 20 the register was 5.4 ps ahead of the mean at SS and 5.2 ps at FF,
+# and the port paths read 5.6 ps better for setup and 4.8 ps worse for hold than in the sign-off
+# run. A port path's slack here is moved by that offset at its corner.
+proc port_offsets {} {
+  set offsets {}
+  foreach clock {core_clk axil_clk} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set keys [array names ::clock_arrival::chosen $clock,*]
+    if { [llength $keys] != 1 } {
+      error "port offsets: [llength $keys] reference registers for $clock"
+    }
+    set reference $::clock_arrival::chosen([lindex $keys 0])
+    set at [dict get [::clock_arrival::at_vertex [lindex [$reference vertices] 0] rise 1] $clock]
+    foreach corner {WC BC} {
+      dict set offsets $clock $corner [expr { 1e12 * ([dict get $means $corner] - [dict get $at $corner]) }]
+    }
+  }
+  return $offsets
+}
+set port_offsets [port_offsets]
+summary "port budget offsets, ps   %s" $port_offsets
+proc path_slack { path corner side } {
+  set slack [get_property $path slack]
+  set start [get_property $path startpoint]
+  set clock [get_property $path startpoint_clock]
+  if { [$start is_top_level_port] && $clock ne "" && [dict exists $::port_offsets [get_name $clock]] } {
+    set offset [dict get $::port_offsets [get_name $clock] $corner]
+    set slack [expr { $side eq "max" ? $slack - $offset : $slack + $offset }]
+  }
+  return $slack
+}
 proc pin_slacks { pin } {
-  set setup [get_property [lindex [find_timing_paths -path_delay max -corner WC -to $pin] 0] slack]
+  set setup [path_slack [lindex [find_timing_paths -path_delay max -corner WC -to $pin] 0] WC max]
   set hold 1e9
   foreach corner {BC WC} {
     set path [lindex [find_timing_paths -path_delay min -corner $corner -to $pin] 0]
     if { $path ne "" } {
-      set hold [expr { min($hold, [get_property $path slack]) }]
+      set hold [expr { min($hold, [path_slack $path $corner min]) }]
     }
   }
   return [list $setup $hold]
@@ -123,7 +158,7 @@ for { set round 0 } { $round < 3 } { incr round } {
   set pins {}
   foreach corner {BC WC} {
     foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 100 \
-                        -endpoint_path_count 1 -slack_max [expr { $hold_margin - 0.05 }]] {
+                        -endpoint_path_count 1 -slack_max [expr { $hold_margin + 10.0 }]] {
       set pin [get_property $path_end endpoint]
       if { [lsearch -exact $pins $pin] < 0 } {
         lappend pins $pin
@@ -137,7 +172,7 @@ for { set round 0 } { $round < 3 } { incr round } {
   foreach pin $pins {
     # A pin with less setup slack at SS than the setup to keep takes no delay cell.
     lassign [pin_slacks $pin] setup_before hold_before
-    if { $setup_before < $setup_keep } {
+    if { $hold_before >= $hold_margin || $setup_before < $setup_keep } {
       continue
     }
     set score_before [expr { min($setup_before - $setup_keep, $hold_before - $hold_margin) }]
