@@ -338,32 +338,18 @@ for { set index 1 } { $index <= $repeaters } { incr index } {
   $repeater setPlacementStatus PLACED
   set drive_net $repeater_net
 }
-# The divider's gate stands near the pin and is fed from the trunk repeater, not from a leaf
-# of the tree at the centre, which had put axil_clk 130 ps over its limit. Fed from the pin
-# root instead, axil_clk led core_clk by 80 to 170 ps at SS.
-set divider_clock [$divider_gate findITerm CLK]
-$divider_clock disconnect
-$divider_clock connect $drive_net
-# TRUNK END
-# The builder's two roots at the trunk end are spliced out below. Without a buffer in their
-# place the halfway repeater drove the four first-level buffers from 43 to 124 um away, and in
-# run 20 the northern one took 47 ps of wire and a 159 ps slew at its input at SS, which made
-# the trie's registers the latest sinks (356.4 ps against the 350 ps limit). A BUFx24 at the
-# trunk end drives them from the centre.
-set trunk_end [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_$first_vt] clk_trunk_end]
-set trunk_end_net [odb::dbNet_create $block clk_trunk_end_net]
-$trunk_end_net setSigType CLOCK
-[$trunk_end findITerm A] connect $drive_net
-[$trunk_end findITerm Y] connect $trunk_end_net
-$trunk_end setLocation $end_x $end_y
-$trunk_end setPlacementStatus PLACED
-set drive_net $trunk_end_net
 foreach iterm $trunk_loads {
   set inst [$iterm getInst]
   set terminal [[$iterm getMTerm] getName]
   $iterm disconnect
   [$inst findITerm $terminal] connect $drive_net
 }
+# The divider's gate stands near the pin and is fed from the trunk repeater, not from a leaf
+# of the tree at the centre, which had put axil_clk 130 ps over its limit. Fed from the pin
+# root instead, axil_clk led core_clk by 80 to 170 ps at SS.
+set divider_clock [$divider_gate findITerm CLK]
+$divider_clock disconnect
+$divider_clock connect $drive_net
 
 summary "trunk %.0f um, wire buffers removed %d, repeaters %d" [expr { $trunk_length / double($dbu) }] $wire_buffers $repeaters
 
