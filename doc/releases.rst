@@ -18,6 +18,14 @@ the workload is 34.61 mW, against 54.66 mW for release 1.2 and the 49.2 mW goal.
 ``u_both_reset.stage[0]``, after the ECO round's hold repair. The own clock check reads 356.4 ps of
 core_clk insertion at SS, over the 350 ps target. The record and release runs were not made.
 
+Run 21 built commit 00aa007 the same way, with the ECO round choosing each hold leftover's delay cell
+by trial and a buffer at the clock trunk's end. Its sign-off run ended in SIGNOFF FAIL with 28 checks
+passing: setup at SS misses by 11.8 ps into ``u_axil_reset.stage[0]`` from ``axil_rst_n``, every hold
+passes, and power is 34.59 mW. The round had judged the port paths against another reference register
+than sign-off's (its SDC was read before the SPEF, with both corners loaded); commit 9bc100f reads it
+after. The trunk-end buffer raised insertion to 369.0 ps and was taken out (d654156). Neither commit
+has been through a build.
+
 Release 1.2
 -----------
 

@@ -1,4 +1,4 @@
-Runs 19 and 20: release 1.3, SRAM clock gates for power
+Runs 19 to 21: release 1.3, SRAM clock gates for power
 =========================================================
 
 Release 1.3 takes release 1.2's RTL through the whole flow again and lowers its power on the reference
@@ -397,16 +397,193 @@ must come from one make run from an empty build folder, and the later leaf moves
 the port skew, which only the sign-off run judges. The flow's ECO round, whose hold repair on global
 route estimates cost the setup, is the place for a lasting fix.
 
+Run 21: the respin
+------------------
+
+Changes from run 20, all in the flow (commit 00aa007); the RTL is release 1.3's:
+
+- **ECO-round hold leftovers.** Run 20's round put a fixed HB4xp67 in front of a hold leftover
+  whenever setup at SS had 60 ps to spare, taking it for about 60 ps; into ``u_axil_reset.stage[0]``
+  it cost 103 ps. The round now puts a delay cell in front of each pin under the 10 ps hold margin
+  and tries every HB1 to HB4 in both flavours in its place, keeping the first that meets hold by
+  10 ps and leaves 15 ps of setup at SS, or else the one with the most slack on its weaker side
+  (``build/sopris_fse/eco_hold_leftovers.txt`` lists each choice).
+- **Trunk end.** A BUFx24 at the end of the clock trunk, in place of the builder's two root buffers
+  that the flow splices out, was to drive the four first-level buffers from the centre rather than
+  from the halfway repeater, whose wire to the northern one gave a 159 ps slew at SS in run 20. On
+  run 20's placement the tree stage read 377.3 ps of insertion and 57.7 ps of skew at SS, against
+  379.6 and 74.0 ps.
+
+``make signoff`` ran from an empty build folder at commit 00aa007, in one uninterrupted make run in a
+worktree of that commit (8 threads, 10 in routing), from 02:43 to 06:04. It built every stage, wrote
+and read back every view, compared the models with the block, ran the own checks and the whole sign-off
+run, which ended in **SIGNOFF FAIL**, 28 checks passing, with ``slack`` and ``record`` failed:
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed, 372 s
+         fail setup/func/SS: -0.011788 ns (at least 0), axil_rst_n to u_axil_reset.stage[0]$_DFF_P_/D;
+              1 of 21187 endpoints miss, by 0.01179 ns in all
+   FAIL  record       16 of 18 items passed, 0 s
+         fail power_mw: 34.592, recorded as 54.661 (within 1.09)
+         fail setup_slack_ns: -0.011788, recorded as 0.025012 (within 0.0235)
+
+Every other check passed, hold included (+20.3, +11.1 and +3.5 ps at SS, TT and FF). ``--record`` and
+``--release`` were not run. Release 1.3 is still not signed off.
+
+Why the new choice of delay cell still missed: the round judged the two ``axil_rst_n`` pins in a session
+with both corners loaded and the SDC read before the SPEF. The port budgets count from the register
+nearest the mean clock arrival (``at_mean_arrival``), and that session picked it on unextracted
+arrivals, with one register for both corners. It read +2.8 ps of setup and +1.2 ps of hold for the
+HB4xp67 it kept; sign-off, one corner a session on extracted arrivals, reads -11.8 ps. On run 20's
+database the same two-corner session read the port paths 5.6 ps better for setup and 4.8 ps worse for
+hold than sign-off. With the SDC read after the SPEF, the session's reference register is the one
+sign-off takes to within 0.03 ps, and the port paths read -3.6 and +0.7 ps against sign-off's -5.2
+and -0.5 (run 20). Commit 9bc100f makes the round read its SDC after the SPEF, and judge hold
+leftovers with each corner's remaining offset. It has not been through a build.
+
+A project STA session on run 21's final database, one corner a session, with sign-off's own
+parasitics (``signoff/full/parasitics``) and the SDC read after them, reads -11.8 ps of setup at SS
+into ``u_axil_reset.stage[0]`` and +3.5 ps of hold at FF into ``u_both_reset.stage[0]``, as sign-off
+does. In that session, in memory only:
+
+.. list-table:: Cells in front of ``u_axil_reset.stage[0]`` (run 21, project STA, sign-off parasitics)
+   :header-rows: 1
+
+   * - change
+     - setup SS
+     - hold FF
+     - setup TT, hold TT
+   * - none (HB4xp67 LVT, ``hold_eco_013747``)
+     - -11.8 ps
+     - +15.3 ps
+     - +52.0, +31.3 ps
+   * - HB3xp67 LVT in its place
+     - +5.7 ps
+     - +6.6 ps
+     - +65.4, +19.2 ps
+   * - HB3xp67 RVT
+     - -18.7 ps
+     - +14.3 ps
+     - +50.7, +32.3 ps
+   * - HB2xp67 RVT
+     - +1.7 ps
+     - +3.9 ps
+     - +64.8, +17.4 ps
+   * - leaf ``clkbuf_leaf_169`` BUFx16f RVT
+     - -3.1 ps
+     - +10.3 ps
+     - +57.8, +23.7 ps
+
+HB3xp67 is one site narrower than HB4xp67, so that change needs the two nets routed again. The port's
+input buffer ``input6437`` (BUFx2, both synchronizers' branch) is RVT in run 21 and was LVT in run 20,
+which costs this path about 12 ps at SS. Swapped back to LVT in the same session (same footprint, no
+routing): setup at SS +4.1 ps into ``u_axil_reset.stage[0]``, but hold at FF into
+``u_both_reset.stage[0]`` falls to +0.2 ps. None of these was built. The window for this pin is about 12 ps wide at sign-off, because the
+port's budgets leave 236 ps at SS against a capture clock that the 5% derates put 43 ps early, while
+hold at FF needs about 40 ps of delay in the same path.
+
+**Trunk end, measured.** After routing and the ECO round the own clock check read core_clk insertion
+369.0 ps at SS (latest ``u_rule.src_ip[5]``) and skew 61.3 ps, against 356.4 and 64.2 ps in run 20; the
+earliest sink moved from 292.2 to 307.7 ps. The extra stage cost more than the shorter first-level
+wires saved, and the change is taken out again (commit d654156). The ECO round's trim found nothing to
+resize at the late end (spread 61.5 ps before and after).
+
+.. list-table:: Run 21 against run 20 (both release 1.3 RTL)
+   :header-rows: 1
+
+   * - figure
+     - run 20
+     - run 21
+   * - power on the workload, energy
+     - 34.61 mW, 387.7 nJ
+     - 34.59 mW, 387.4 nJ
+   * - clock, sequential, combinational, macros
+     - 6.82, 3.00, 1.17, 23.62 mW
+     - 6.80, 3.00, 1.17, 23.62 mW
+   * - setup at SS, TT, FF
+     - -5.2, +51.9, +81.7 ps
+     - -11.8, +52.0, +87.2 ps
+   * - hold at SS, TT, FF
+     - +20.5, +6.0, -0.5 ps
+     - +20.3, +11.1, +3.5 ps
+   * - core_clk insertion, skew at SS (own check)
+     - 356.4, 64.2 ps
+     - 369.0, 61.3 ps
+   * - skew at TT and FF (own check)
+     - 56.5, 52.7 ps
+     - 49.8, 46.4 ps
+   * - clock-pin slew at TT, port skew (sign-off)
+     - 38.9, 29.7 ps
+     - 38.0, 26.6 ps
+   * - IR drop
+     - 1.46%
+     - 1.41% (9.85 mV)
+   * - cell area, utilisation
+     - 8,378.6 um2, 58.5%
+     - 8,377.5 um2, 58.4%
+   * - ECO-round cells, hold leftovers
+     - 77, 2 (HB4xp67, HB1xp67)
+     - 56, 2 (HB4xp67, HB2xp67)
+   * - wire length, vias, router markers
+     - 554,602 um, 570,210, 0
+     - 553,184 um, 570,235, 0
+   * - instances (final), SLVT
+     - 56,414, 0
+     - 56,413, 0 of 163,648
+
+Own checks on run 21: clock tree **fail** (insertion 369.0 ps at SS; skew 61.3, 49.8 and 46.4 ps at SS,
+TT and FF pass; ``axil_clk`` 271.4 ps), spares pass (every kind within 30 um, farthest 25.7 um), scan
+shift 16 of 16 chains, four-state reset check 3 of 3 on the RTL and the final netlist, SLVT 0 on every
+stage, views read back 6 of 6 and ``views-compare`` 6 of 6 within 0.5 ps.
+
+.. list-table:: Wall time of run 21
+   :header-rows: 1
+
+   * - stage
+     - end
+     - minutes
+   * - platform, synthesis, floorplan, grid
+     - 02:45
+     - 2
+   * - placement
+     - 02:56
+     - 11
+   * - tree
+     - 03:01
+     - 5
+   * - route and extraction
+     - 04:05
+     - 64
+   * - ECO round and extraction
+     - 05:02
+     - 57
+   * - GDS, views and read-back
+     - 05:17
+     - 15
+   * - own checks, then the sign-off run
+     - 06:04
+     - 47
+
+The layout picture ``runs/layout.png`` is run 21's final GDS, and ``runs/run21_worst_paths.txt`` holds
+the worst setup and hold paths at SS and FF from its sign-off run (``make worst-paths``).
+
 What failed or went unchecked
 -----------------------------
 
-- Sign-off ``slack``: setup -5.2 ps at SS into ``u_axil_reset.stage[0]`` and hold -0.5 ps at FF into
-  ``u_both_reset.stage[0]``, both from ``axil_rst_n``. Release 1.3 is not signed off.
-- Own clock check: core_clk insertion 356.4 ps at SS, 6.4 ps over the 350 ps target.
-- ``--record`` and ``--release`` were not run, so ``runs/signoff.csv`` still holds release 1.2's figures.
+- Sign-off ``slack``: run 20 missed setup by 5.2 ps at SS into ``u_axil_reset.stage[0]`` and hold by
+  0.5 ps at FF into ``u_both_reset.stage[0]``; run 21 misses setup by 11.8 ps at SS into
+  ``u_axil_reset.stage[0]``, every hold passing. All from ``axil_rst_n``. Release 1.3 is not signed off.
+- Own clock check: core_clk insertion 356.4 ps (run 20) and 369.0 ps (run 21) at SS, over the 350 ps
+  target.
+- ``--record`` and ``--release`` were not run in either, so ``runs/signoff.csv`` still holds release
+  1.2's figures.
+- Commit 9bc100f (the ECO round's SDC read after its SPEF) and the removal of the trunk end (d654156)
+  have not been through a build.
 - Run 19's ``make signoff`` stopped at its own recipe, so run 19 has no own checks and no sign-off run
   beyond the power check.
-- The metal ECO's incremental route still ends in DRT-1231 and 21 markers.
+- The metal ECO's incremental route ended in DRT-1231 and 21 markers on run 20's database (see the
+  metal ECO trial sections).
 - The power figure rests on the macros' Liberty, which charges every clock edge, and on the fixed
   1.5 mW for each SRAM. On silicon the saving depends on the memory's deselected power.
 - The pre-route estimate was correlated once, on run 19's routed database (0.3% under the sign-off
