@@ -483,6 +483,18 @@ routing): setup at SS +4.1 ps into ``u_axil_reset.stage[0]``, but hold at FF int
 port's budgets leave 236 ps at SS against a capture clock that the 5% derates put 43 ps early, while
 hold at FF needs about 40 ps of delay in the same path.
 
+A trial of the round at commit 9bc100f on run 21's routed database (scratch folder, stopped before
+legalisation) shows that reading the SDC after the SPEF is not enough for this pin. It read the two
+port paths against a reference register within 0.07 ps of each corner's mean, and still chose an
+HB4xp67 for ``u_axil_reset.stage[0]``, reading +10.3 ps of setup at SS and -4.7 ps of hold, where
+sign-off later read -11.8 ps of setup with the same cell. The round judges the delay cell before its
+wires exist and before the full reroute, and its global-route estimate after the edits read -24.4 ps
+at SS. The port's input buffer ``input6437`` was already RVT in the routed database, swapped by the tree
+stage's hold repair. The round's estimate is not close enough for a pin whose window is about 12 ps, so
+the next build needs a last step on the routed, extracted database: one corner a session, the SDC read
+after the SPEF (which reproduced sign-off's -11.8 and +3.5 ps exactly here), and only footprint-equal
+Vt swaps, which need no routing. It has not been written.
+
 **Trunk end, measured.** After routing and the ECO round the own clock check read core_clk insertion
 369.0 ps at SS (latest ``u_rule.src_ip[5]``) and skew 61.3 ps, against 356.4 and 64.2 ps in run 20; the
 earliest sink moved from 292.2 to 307.7 ps. The extra stage cost more than the shorter first-level
