@@ -495,6 +495,29 @@ the next build needs a last step on the routed, extracted database: one corner a
 after the SPEF (which reproduced sign-off's -11.8 and +3.5 ps exactly here), and only footprint-equal
 Vt swaps, which need no routing. It has not been written.
 
+**A last Vt step, tried on run 21.** ``flow/vt_final.tcl`` (commit after 6c22739, not yet a stage of
+``make signoff``) times the final database with both corners and the SDC read after the SPEF, which read
+the port path at -11.6 ps against sign-off's -11.8. While the worst endpoint misses by less than 3 ps it
+tries each cell of that endpoint's worst path, and the driver of its capture clock pin, in its other
+threshold-voltage flavour, and keeps the swap that gives the best worst slack over the design (setup at
+SS, hold at SS and FF). Same footprint and pins, so no wire changes. On a copy of run 21's final
+database it made two swaps:
+
+.. code-block:: text
+
+   before: setup SS -11.6 ps, hold SS 20.3 ps, hold FF 2.5 ps
+   round 0: input6437 BUFx2_ASAP7_75t_R to BUFx2_ASAP7_75t_L, worst slack -11.6 to -0.8 ps
+            (path to u_axil_reset.stage[0]$_DFF_P_/D)
+   round 1: _71249_ OR2x2_ASAP7_75t_L to OR2x2_ASAP7_75t_R, worst slack -0.8 to 3.8 ps
+            (path to u_both_reset.stage[0]$_DFF_P_/D)
+   after: setup SS 4.4 ps, hold SS 20.3 ps, hold FF 3.8 ps, 2 swaps
+
+The sign-off ``slack`` check alone (``signoff run --only slack`` with its own output folder, in a scratch
+checkout whose build folder held that database and run 21's synthesis netlist and GDS) then passed, 36
+of 36 items, with setup +4.2 ps and hold +4.7 ps. No other check ran on it, the GDS was not written
+again, and it is not a release: release 1.3 must come from one ``make signoff`` from an empty build
+folder with this step inside it.
+
 **Trunk end, measured.** After routing and the ECO round the own clock check read core_clk insertion
 369.0 ps at SS (latest ``u_rule.src_ip[5]``) and skew 61.3 ps, against 356.4 and 64.2 ps in run 20; the
 earliest sink moved from 292.2 to 307.7 ps. The extra stage cost more than the shorter first-level
@@ -591,7 +614,8 @@ What failed or went unchecked
 - ``--record`` and ``--release`` were not run in either, so ``runs/signoff.csv`` still holds release
   1.2's figures.
 - Commit 9bc100f (the ECO round's SDC read after its SPEF) and the removal of the trunk end (d654156)
-  have not been through a build.
+  have not been through a build, and ``flow/vt_final.tcl`` is not yet a stage: its two swaps on run 21's
+  database passed only the sign-off ``slack`` check, alone.
 - Run 19's ``make signoff`` stopped at its own recipe, so run 19 has no own checks and no sign-off run
   beyond the power check.
 - The metal ECO's incremental route ended in DRT-1231 and 21 markers on run 20's database (see the
