@@ -495,7 +495,7 @@ the next build needs a last step on the routed, extracted database: one corner a
 after the SPEF (which reproduced sign-off's -11.8 and +3.5 ps exactly here), and only footprint-equal
 Vt swaps, which need no routing. It has not been written.
 
-**A last Vt step, tried on run 21.** ``flow/vt_final.tcl`` (commit after 6c22739, not yet a stage of
+**A last Vt step, tried on run 21.** ``flow/vt_final.tcl`` (commit 00742ab, not yet a stage of
 ``make signoff``) times the final database with both corners and the SDC read after the SPEF, which read
 the port path at -11.6 ps against sign-off's -11.8. While the worst endpoint misses by less than 3 ps it
 tries each cell of that endpoint's worst path, and the driver of its capture clock pin, in its other
