@@ -378,6 +378,25 @@ instances it sees as changed (4,537 pins in run 18), while the detailed router l
 untouched flops, so stale access points on an untouched flop beside a rerouted net are the likeliest
 cause to test next.
 
+Second metal ECO trial, on run 21
+---------------------------------
+
+``eco/metal_eco.tcl`` now routes again every signal net named in a router marker, up to two rounds,
+after the incremental route (commit ff3d3c6). The same trial patch ran on a copy of run 21's final
+database (scratch folder, 10 threads, from 06:04): 8 spares, 19 nets touched. The incremental route's
+first two iterations ended with 131 and 51 markers, and the third stopped with DRT-1231 on
+``u_hash.hash_bucket_index[0]$_DFF_P_/SE``, again a scan pin of a flop on a net the patch does not
+touch. The script destroyed that net's wires and routed again; that retry was still running when this
+record was written (160 markers after its first iteration), so the marker rounds were not reached and
+their effect is not known.
+
+In all four cases (runs 15, 18, 20 and 21) the pin is the SI or SE pin of a scan flop that the patch does
+not touch, and here the error came in a later iteration, not in the first pass. The route's pin-access
+pass covered only 4,452 pins, those of the instances it takes as changed, while the later iterations rip
+up and reroute whole nets in their windows, scan-enable branches among them. The likeliest cause is a pin
+of an unchanged instance that has no access point in this session. Running OpenROAD's ``pin_access`` on
+the whole block before the incremental route would test that; it has not been tried.
+
 A remedy for the two port paths
 -------------------------------
 
@@ -618,8 +637,8 @@ What failed or went unchecked
   database passed only the sign-off ``slack`` check, alone.
 - Run 19's ``make signoff`` stopped at its own recipe, so run 19 has no own checks and no sign-off run
   beyond the power check.
-- The metal ECO's incremental route ended in DRT-1231 and 21 markers on run 20's database (see the
-  metal ECO trial sections).
+- The metal ECO's incremental route ended in DRT-1231 and 21 markers on run 20's database, and stopped
+  with DRT-1231 again on run 21's (see the metal ECO trial sections); its cause is not proven.
 - The power figure rests on the macros' Liberty, which charges every clock edge, and on the fixed
   1.5 mW for each SRAM. On silicon the saving depends on the memory's deselected power.
 - The pre-route estimate was correlated once, on run 19's routed database (0.3% under the sign-off
