@@ -386,9 +386,9 @@ after the incremental route (commit ff3d3c6). The same trial patch ran on a copy
 database (scratch folder, 10 threads, from 06:04): 8 spares, 19 nets touched. The incremental route's
 first two iterations ended with 131 and 51 markers, and the third stopped with DRT-1231 on
 ``u_hash.hash_bucket_index[0]$_DFF_P_/SE``, again a scan pin of a flop on a net the patch does not
-touch. The script destroyed that net's wires and routed again; that retry was still running when this
-record was written (160 markers after its first iteration), so the marker rounds were not reached and
-their effect is not known.
+touch. The script destroyed that net's wires and routed again; the retry ended with 22 markers after its
+last iteration, and the first marker round (11 signal nets named in them, wires destroyed, routed
+again) was still running at 07:17, when this record was written. Its effect is not known.
 
 In all four cases (runs 15, 18, 20 and 21) the pin is the SI or SE pin of a scan flop that the patch does
 not touch, and here the error came in a later iteration, not in the first pass. The route's pin-access
