@@ -51,15 +51,29 @@ eco: route
 	  $(BACK_ENV) FSE_SPEF=$(DESIGN_BUILD)/5_route.spef FSE_ECO_ROUND=$(ECO_ROUND) \
 	  openroad -threads $(ROUTE_THREADS) -no_init -no_splash -exit -log $(BACK_LOGS)/6_eco.log flow/eco.tcl
 
+# After the ECO round's database is extracted, the last Vt step (flow/vt_final.tcl) times it with the
+# extracted parasitics, SS and FF in one session with the SDC read after the SPEF, and mends a
+# margin under 3 ps by swapping cells between LVT and RVT. A swap keeps the footprint, the pins and
+# the wires, so the SPEF stays valid; the step writes the final database, DEF and netlist again.
+# It changes base layers, so a metal-only ECO (FINAL_STAGE=metal-eco) leaves it out. It works on the
+# final database in place: run again without the ECO round, it starts from the swaps made before.
+# The stages after it take its stamp.
+VT_FINAL := $(if $(filter eco,$(FINAL_STAGE)),1,0)
+LAST_STAMP = build/stamps/$(if $(filter 1,$(VT_FINAL)),vt-final,final-spef).sha
+
 final: $(FINAL_STAGE)
 	$(STAGE) final-spef -i $(FINAL_STAMP) -i flow/extract.tcl \
 	  -o $(DESIGN_BUILD)/6_final.spef -- \
 	  env FSE_PLATFORM_DIR=$(PLATFORM_DIR) FSE_DB=$(DESIGN_BUILD)/6_final.odb FSE_SPEF=$(DESIGN_BUILD)/6_final.spef \
 	  $(BACK_OPENROAD) -log $(BACK_LOGS)/6_final_spef.log flow/extract.tcl
+	$(if $(filter 1,$(VT_FINAL)),$(STAGE) vt-final -i build/stamps/final-spef.sha -i flow/vt_final.tcl $(BACK_COMMON) \
+	  -o $(DESIGN_BUILD)/vt_final_summary.txt -- \
+	  $(BACK_ENV) FSE_SPEF=$(DESIGN_BUILD)/6_final.spef FSE_VT_WRITE=1 \
+	  $(BACK_OPENROAD) -log $(BACK_LOGS)/6_vt_final.log flow/vt_final.tcl)
 	$(MAKE) --no-print-directory check-slvt SLVT_INPUTS="$(DESIGN_BUILD)/6_final.odb $(DESIGN_BUILD)/6_final.v"
 
 gds: final
-	$(STAGE) gds -i $(FINAL_STAMP) -i scripts/gds.py \
+	$(STAGE) gds -i $(FINAL_STAMP) -i $(LAST_STAMP) -i scripts/gds.py \
 	  -o $(DESIGN_BUILD)/6_final.gds -- \
 	  $(PYTHON_EXE) scripts/gds.py --def $(DESIGN_BUILD)/6_final.def --gds $(DESIGN_BUILD)/6_final.gds \
 	  --platform $(PLATFORM_DIR) --flow-home $(FLOW_HOME)
@@ -68,7 +82,7 @@ gds: final
 # Liberty models. The three corners run side by side, each with func before shift. Each read-back
 # stage takes the stamp of its corner and mode.
 VIEWS_THREADS := 4
-VIEWS_MODEL = $(STAGE) views-$(1)$(if $(filter shift,$(2)),-shift) -i build/stamps/final-spef.sha \
+VIEWS_MODEL = $(STAGE) views-$(1)$(if $(filter shift,$(2)),-shift) -i $(LAST_STAMP) \
   -i flow/views.tcl -i scripts/liberty_model.tcl -i constraints/sopris_fse_shift.sdc $(BACK_COMMON) \
   -o $(VIEWS_DIR)/sopris_fse_$(1)_$(2)_max.lib -o $(VIEWS_DIR)/sopris_fse_$(1)_$(2)_min.lib \
   $(if $(filter func,$(2)),-o $(VIEWS_DIR)/sopris_fse_$(1).spef) -- \
@@ -76,7 +90,7 @@ VIEWS_MODEL = $(STAGE) views-$(1)$(if $(filter shift,$(2)),-shift) -i build/stam
   openroad -threads $(VIEWS_THREADS) -no_init -no_splash -exit -log $(BACK_LOGS)/views_$(1)_$(2).log flow/views.tcl
 
 views: final
-	$(STAGE) views -i build/stamps/final-spef.sha -i flow/views.tcl -i constraints/sopris_fse_shift.sdc \
+	$(STAGE) views -i $(LAST_STAMP) -i flow/views.tcl -i constraints/sopris_fse_shift.sdc \
 	  -i constraints/sopris_fse_shift_sta.sdc \
 	  $(BACK_COMMON) -o $(VIEWS_DIR)/sopris_fse.lef -o $(VIEWS_DIR)/sopris_fse.v -- \
 	  $(BACK_ENV) FSE_VIEWS=$(VIEWS_DIR) $(BACK_OPENROAD) -log $(BACK_LOGS)/views.log flow/views.tcl
@@ -208,7 +222,7 @@ check-clock-tree-cts: cts
 	  $(BACK_ENV) CHECK_DB=$(DESIGN_BUILD)/4_cts.odb CHECK_OUT=$(DESIGN_BUILD)/clock_tree/cts $(CHECK_CLOCK_TREE)
 
 check-clock-tree-route: final
-	$(STAGE) check-clock-tree-route -i build/stamps/final-spef.sha -i scripts/check_clock_tree.tcl $(BACK_COMMON) \
+	$(STAGE) check-clock-tree-route -i $(LAST_STAMP) -i scripts/check_clock_tree.tcl $(BACK_COMMON) \
 	  -o $(DESIGN_BUILD)/clock_tree/route/clock_tree.txt -- \
 	  $(BACK_ENV) CHECK_DB=$(DESIGN_BUILD)/6_final.odb CHECK_SPEF=$(DESIGN_BUILD)/6_final.spef \
 	  CHECK_OUT=$(DESIGN_BUILD)/clock_tree/route $(CHECK_CLOCK_TREE)

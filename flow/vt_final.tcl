@@ -1,4 +1,4 @@
-# LAST VT STEP ON THE FINAL DATABASE (trial script, not yet a stage of make signoff)
+# LAST VT STEP ON THE FINAL DATABASE (stage vt-final of make signoff, after the final extraction)
 # The ECO round judges its edits before their wires exist, and in run 21 a port path that it read
 # with +10.3 ps of setup at SS came out at -11.8 ps in the sign-off run. This step times the routed,
 # extracted database with the SDC read after the SPEF, which read that path within 0.2 ps of sign-off
@@ -8,7 +8,8 @@
 # Each round takes the endpoint with the worst margin, lists the cells on its worst path and the
 # driver of its capture clock pin, tries each one in its other flavour, and keeps the swap that gives
 # the best worst slack over the whole design (setup at SS, hold at SS and FF), if it beats the present
-# one. FSE_VT_WRITE=1 writes the database back; otherwise the swaps are only reported.
+# one. FSE_VT_WRITE=1 writes the database, DEF and netlist back; otherwise the swaps are only
+# reported.
 set out_dir $::env(FSE_OUT)
 set flow_dir [file dirname [file normalize [info script]]]
 set corner_list {WC BC}
@@ -130,5 +131,6 @@ summary "after: setup SS %.1f ps, hold SS %.1f ps, hold FF %.1f ps, %d swaps" \
 close $summary_file
 if { [info exists ::env(FSE_VT_WRITE)] && $::env(FSE_VT_WRITE) eq "1" } {
   write_db $out_dir/6_final.odb
+  write_def $out_dir/6_final.def
   write_verilog $out_dir/6_final.v
 }
