@@ -1,5 +1,8 @@
 set trim_aim [expr { [info exists ::env(FSE_TRIM_AIM)] ? $::env(FSE_TRIM_AIM) : 66.0 }]  ;# spread at SS, under the 80 ps limit
 set trim_slew 55.0  ;# clock-pin slew at SS over which a driver is sized up
+# Latest core_clk register arrival at SS that the trim works down to, under the 350 ps insertion
+# limit by the 10 ps that the ECO round's rerouting and the final extraction may add.
+set trim_insertion [expr { [info exists ::env(FSE_TRIM_INSERTION)] ? $::env(FSE_TRIM_INSERTION) : 340.0 }]
 
 set trim_sizes(ICG) {ICGx2 ICGx3 ICGx4 ICGx5 ICGx5p33DC ICGx6p67DC ICGx8DC}
 set trim_sizes(BUF) {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
@@ -166,6 +169,66 @@ proc trim_driver { by_driver driver end } {
   return [expr { $best eq $present ? "" : "$present $best" }]
 }
 
+# The driver of the net that clocks a driver, if it is a tree buffer.
+proc trim_parent { inst } {
+  set net [[ord::get_db_block] findNet [trim_input_net $inst]]
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set parent [$iterm getInst]
+      if { [regexp {^BUF} [[$parent getMaster] getName]] } {
+        return $parent
+      }
+    }
+  }
+  return ""
+}
+
+# Insertion: the latest sink's driver and the buffer that feeds it are tried at every size of
+# their kind, with the whole tree timed again for each, and the size that brings the latest sink
+# of the tree earliest is kept, as long as the spread stays within the trim's aim (or within what
+# it was) and no driver newly exceeds the slew bound.
+proc trim_insertion_step { by_driver driver } {
+  lassign [trim_spread $by_driver] first - last - slewed
+  set spread_bound [expr { max($::trim_aim, $last - $first) }]
+  set slewed_count [llength $slewed]
+  set best_last $last
+  set best ""
+  set candidates [list $::trim_inst($driver)]
+  set parent [trim_parent $::trim_inst($driver)]
+  if { $parent ne "" } {
+    lappend candidates $parent
+  }
+  foreach inst $candidates {
+    set present [[$inst getMaster] getName]
+    if { ![regexp {^(ICG|BUF)\S*_ASAP7_75t_(\w)$} $present -> kind vt] } {
+      continue
+    }
+    foreach size $::trim_sizes($kind) {
+      set master [[ord::get_db] findMaster ${size}_ASAP7_75t_$vt]
+      if { $master eq "NULL" } {
+        error "clock trim: no master ${size}_ASAP7_75t_$vt"
+      }
+      if { [$master getName] eq $present } {
+        continue
+      }
+      $inst swapMaster $master
+      lassign [trim_spread $by_driver] size_first - size_last - size_slewed
+      if { $size_last < $best_last - 0.05 && $size_last - $size_first <= $spread_bound
+           && [llength $size_slewed] <= $slewed_count } {
+        set best_last $size_last
+        set best [list $inst $present [$master getName]]
+      }
+    }
+    $inst swapMaster [[ord::get_db] findMaster $present]
+  }
+  if { $best eq "" } {
+    return ""
+  }
+  lassign $best inst present chosen
+  $inst swapMaster [[ord::get_db] findMaster $chosen]
+  return [list [$inst getName] $present $chosen]
+}
+
 # Spread over the whole tree, and the end's own figure; lower is better in both.
 proc trim_score { end pins others_first others_last first last } {
   set spread [expr { max($others_last, $last) - min($others_first, $first) }]
@@ -185,6 +248,7 @@ proc clock_trim { report } {
   puts $handle [format "%-50s %-22s %-22s %8s %8s %8s" driver before after early_ps late_ps slew_ps]
   lassign [trim_spread $by_driver] first first_driver last last_driver slewed
   set ::trim_before [expr { $last - $first }]
+  set ::trim_latest_before $last
   set ::trim_changes 0
   set done {}
   for { set step 0 } { $step < 60 } { incr step } {
@@ -199,6 +263,9 @@ proc clock_trim { report } {
     if { [llength $slewed] > 0 } {
       set end slew
       set driver [lindex $slewed 0]
+    } elseif { $last > $::trim_insertion && [lsearch -exact $done "insertion $last_driver"] < 0 } {
+      set end insertion
+      set driver $last_driver
     } elseif { $last - $first <= $::trim_aim } {
       break
     } else {
@@ -222,6 +289,17 @@ proc clock_trim { report } {
     }
     lappend done "$end $driver"
     set pins [dict get $by_driver $driver]
+    if { $end eq "insertion" } {
+      set change [trim_insertion_step $by_driver $driver]
+      if { $change ne "" } {
+        lassign $change resized before after
+        lassign [trim_spread $by_driver] first - last
+        puts $handle [format "%-50s %-22s %-22s %8.1f %8.1f %8s  (insertion, under %s)" $resized $before $after \
+          $first $last - $driver]
+        incr ::trim_changes
+      }
+      continue
+    }
     set change [trim_driver $by_driver $driver $end]
     if { $change eq "" } {
       continue
@@ -232,12 +310,12 @@ proc clock_trim { report } {
   }
   lassign [trim_spread $by_driver] first first_driver last last_driver slewed
   set ::trim_after [expr { $last - $first }]
-  puts $handle [format "spread before %.1f ps, after %.1f ps (%.1f to %.1f), %d drivers resized" \
-    $::trim_before $::trim_after $first $last $::trim_changes]
+  puts $handle [format "spread before %.1f ps, after %.1f ps (%.1f to %.1f), latest %.1f to %.1f ps, %d drivers resized" \
+    $::trim_before $::trim_after $first $last $::trim_latest_before $last $::trim_changes]
   puts $handle "earliest under $first_driver, latest under $last_driver"
   close $handle
-  summary "clock trim: spread %.1f ps before, %.1f after, %d drivers resized" \
-    $::trim_before $::trim_after $::trim_changes
+  summary "clock trim: spread %.1f ps before, %.1f after, latest sink %.1f to %.1f ps, %d drivers resized" \
+    $::trim_before $::trim_after $::trim_latest_before $last $::trim_changes
 }
 
 # Median register arrival.

@@ -40,12 +40,13 @@ report_checks -corner WC -path_delay min -group_path_count 20 -endpoint_path_cou
   -fields {slew cap fanout} -digits 1 > $out_dir/eco_before_hold_WC.txt
 
 # The clock leaves are trimmed in the round when the extracted spread at SS is over the trim's
-# aim or a leaf's clock-pin slew is over its bound (flow/clock_trim.tcl).
+# aim, a leaf's clock-pin slew is over its bound, or the latest sink is over the insertion aim
+# (flow/clock_trim.tcl).
 source $flow_dir/clock_trim.tcl
 lassign [trim_spread [trim_sinks]] first first_driver last last_driver slewed
 summary "clock spread, routed      %8.1f ps (%.1f to %.1f), %d leaves over the slew bound" \
   [expr { $last - $first }] $first $last [llength $slewed]
-set trim_needed [expr { $last - $first > $trim_aim || [llength $slewed] > 0 }]
+set trim_needed [expr { $last - $first > $trim_aim || [llength $slewed] > 0 || $last > $trim_insertion }]
 set violated [expr { [corner_slack WC max] < 0 || [corner_slack WC min] < 0 || [corner_slack BC min] < 0
                      || $trim_needed }]
 set eco_round [expr { [info exists ::env(FSE_ECO_ROUND)] ? $::env(FSE_ECO_ROUND) : 1 }]
