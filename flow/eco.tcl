@@ -11,7 +11,7 @@ set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 set dont_use_cells [expr { [info exists ::env(DONT_USE_CELLS)] ? $::env(DONT_USE_CELLS) : "*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*" }]
 set_dont_use $dont_use_cells
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M6-M7  ;# as flow/route.tcl
 
 source $flow_dir/summary.tcl
 set summary_file [open $out_dir/eco_summary.txt w]

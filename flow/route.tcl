@@ -28,9 +28,14 @@ set summary_file [open $out_dir/route_summary.txt w]
 
 
 # ROUTING LAYERS
-# Signals stay on M2 to M7 and the tree on M4 to M7. M2 holds the pin access to every cell,
-# so it keeps half of its tracks free in global routing.
-set_routing_layers -signal M2-M7 -clock M4-M7
+# Signals stay on M2 to M7. The router gives the clock range to the tree's nets above the
+# leaves (trunk and upper levels) and routes the leaf nets as signals. On M4 to M7 those upper
+# nets took M4 and M5 (19 to 20 ohm/um in the platform's RC), and the trunk wires gave the
+# first-level buffers 122 to 155 ps of slew at SS. On M6 and M7 (12 ohm/um), run 22's tree read
+# its latest register at 347.4 ps at SS at global route, against 386.4 ps on M4 to M7, with no
+# overflow either way. M2 holds the pin access to every cell, so it keeps half of its tracks free
+# in global routing.
+set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4-M7 0.20
