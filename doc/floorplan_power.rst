@@ -213,7 +213,20 @@ that share its input net, whose arrivals move with its input load. A leaf with m
 clock-pin slew at SS is sized for the least slew that does not widen the spread. Only sizes change;
 the round's legalisation and full reroute follow. In run 10 the trim resized 11 drivers and read
 65.5 ps of spread and 335.2 ps of insertion at SS, and the final database, rerouted and extracted
-again, read 66.3 ps and 334.9 ps (``runs/08-release.rst``).
+again, read 66.3 ps and 334.9 ps (``runs/08-release.rst``). Since commit 95ed05d the trim also works
+the latest sink down to 340 ps at SS: the latest sink's driver and the buffer that feeds it are tried
+at every size, with the whole tree timed again for each, and the size that brings the tree's latest
+sink earliest is kept within the spread aim and the slew bound. On run 21's routed database it took
+the latest sink from 369.2 to 361.2 ps before legalisation and rerouting (a trial of the trim alone).
+
+The router gives the clock layer range only to the tree's nets above the leaves; leaf nets route as
+signals. With the range at M4 to M7 those nets took M4 and M5 (19 to 20 ohm/um in the platform's RC;
+the trunk and sibling nets of run 21 had 3,528 of
+their 3,895 um there), and the trunk repeater's wires gave the first-level buffers
+122 to 155 ps of slew at SS. Since commit 27084c0 the range is M6 to M7 (12 ohm/um) in routing, the ECO
+round and the metal ECO. At global route of run 22's tree database, the latest register arrival at SS
+read 347.4 ps on M6 to M7 against 386.4 ps on M4 to M7, with no overflow either way; the tree stage's
+own estimate is unchanged (M5). It has not yet been through detailed routing.
 
 The limits are 350 ps of insertion (420 ps through the divider) and 80 ps of skew for each clock at
 every corner, measured by ``scripts/check_clock_tree.tcl``. The figures of each run are in
