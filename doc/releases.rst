@@ -1,17 +1,27 @@
 Releases
 ========
 
-Sopris-FSE has been released three times, each from one commit whose build ended in SIGNOFF PASS.
+Sopris-FSE has been released four times, each from one commit whose build ended in SIGNOFF PASS.
 Release 1.0 is the first signed-off layout. Release 1.1 keeps its RTL and adds spare cells and new
 hand-off views. Release 1.2 changes the specification in two places, through the RTL and a
-metal-only ECO on release 1.1's final database. Release 1.3 is built but not signed off.
+metal-only ECO on release 1.1's final database. Release 1.3 takes release 1.2's RTL with SRAM clock
+gates into a new layout for power.
 
 Release 1.3
 -----------
 
 Release 1.3 clocks each SRAM through a clock gate of its own to save power (*Floorplan and power
-grid*, Power). It is built from the current ``rtl/`` by ``make signoff``, and its run record is
-``runs/11-release-1.3.rst``. It is **not signed off**. Run 20 built commit 8f86ad2 from an empty build
+grid*, Power). It is **signed off at commit a2889c7**, which run 22 built from an empty build folder
+in one make run (``make release-1.3``), and its run record is ``runs/11-release-1.3.rst``. That make
+run's sign-off run passed every check but ``record`` (power and wire length moved from release 1.2's
+recorded figures); ``signoff run --record`` then passed 29 checks and wrote ``runs/signoff.csv``, and
+``signoff run --release`` passed 30, each a run of its own on the same database. Run 22 reads 34.61 mW
+on the workload, setup +5.5, +58.8 and +86.3 ps and hold +19.7, +11.1 and +5.3 ps at SS, TT and FF.
+Commit a2889c7 adds a last Vt step after the final extraction (``flow/vt_final.tcl``), which swapped
+one clock leaf buffer to RVT and took setup at SS from -5.0 to +3.7 ps in its own timing. One target
+is missed and listed: the own clock check reads 360.1 ps of core_clk insertion at SS against 350 ps.
+
+Before it, run 20 built commit 8f86ad2 from an empty build
 folder in one make run, and its sign-off run ended in SIGNOFF FAIL with 28 checks passing. The power on
 the workload is 34.61 mW, against 54.66 mW for release 1.2 and the 49.2 mW goal. Two port paths from
 ``axil_rst_n`` miss, setup at SS by 5.2 ps into ``u_axil_reset.stage[0]`` and hold at FF by 0.5 ps into
@@ -23,8 +33,8 @@ by trial and a buffer at the clock trunk's end. Its sign-off run ended in SIGNOF
 passing: setup at SS misses by 11.8 ps into ``u_axil_reset.stage[0]`` from ``axil_rst_n``, every hold
 passes, and power is 34.59 mW. The round had judged the port paths against another reference register
 than sign-off's (its SDC was read before the SPEF, with both corners loaded); commit 9bc100f reads it
-after. The trunk-end buffer raised insertion to 369.0 ps and was taken out (d654156). Neither commit
-has been through a build.
+after. The trunk-end buffer raised insertion to 369.0 ps and was taken out (d654156). Both commits are
+in run 22.
 
 Release 1.2
 -----------

@@ -1,4 +1,4 @@
-Runs 19 to 21: release 1.3, SRAM clock gates for power
+Runs 19 to 22: release 1.3, SRAM clock gates for power
 =========================================================
 
 Release 1.3 takes release 1.2's RTL through the whole flow again and lowers its power on the reference
@@ -619,22 +619,168 @@ stage, views read back 6 of 6 and ``views-compare`` 6 of 6 within 0.5 ps.
      - 06:04
      - 47
 
-The layout picture ``runs/layout.png`` is run 21's final GDS, and ``runs/run21_worst_paths.txt`` holds
+The layout picture ``runs/layout.png`` was run 21's final GDS (now run 22's), and ``runs/run21_worst_paths.txt`` holds
 the worst setup and hold paths at SS and FF from its sign-off run (``make worst-paths``).
+
+Run 22: release 1.3, signed off
+-------------------------------
+
+**What changed since run 21.** Commit a2889c7 holds the ECO round's SDC read after its SPEF (9bc100f),
+the clock tree of run 20 (the trunk-end buffer taken out, d654156), and the last Vt step as a stage of
+``make signoff`` (``vt-final``, ``flow/vt_final.tcl``): after the final extraction it times the final
+database at SS and FF with the SDC read after the SPEF, and while the worst margin is under 3 ps it
+tries each cell of the worst path and the capture clock driver in its other flavour and keeps the
+swap that betters the design's worst slack most. It writes the database, DEF and netlist again; GDS,
+views and the clock check take its stamp. On a copy of run 21's build the stage made the same two
+swaps as the trial script (-11.6 to +4.4 ps at SS in its own timing).
+
+``make signoff`` ran from an empty build folder at commit a2889c7, in one uninterrupted make run in a
+worktree of that commit (8 threads, 10 in routing), from 07:43 to 10:43. Its sign-off run ended in
+SIGNOFF FAIL with 29 checks passing and only ``record`` failing (``power_mw`` 34.614 against release
+1.2's recorded 54.661, ``wire_length_um`` 554,616 against 542,904). On the same database,
+``signoff run --record`` (own ``--out``, 10:43 to 11:13) ended in **SIGNOFF PASS**, 29 passed, and wrote
+``runs/signoff.csv``; then ``signoff run --release`` (own ``--out``, 11:13 to 11:43) ended in
+**SIGNOFF PASS**, 30 passed. Release 1.3 is signed off at commit a2889c7.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 205 s
+   PASS  power        3 of 3 items passed, 550 s
+   FAIL  record       16 of 18 items passed, 0 s
+           fail power_mw: 34.614, recorded as 54.661 (within 1.09)
+           fail wire_length_um: 5.5462e+05, recorded as 5.429e+05 (within 1.09e+04)
+   SIGNOFF FAIL sopris_fse (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels
+   (--record)  SIGNOFF PASS sopris_fse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   (--release) SIGNOFF PASS sopris_fse: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The ECO round read the routed clock spread as 70.5 ps (293.2 to 363.7 ps at SS), trimmed 9 drivers to
+65.9 ps, put delay cells at 2 hold leftovers and rerouted the signal nets with 0 markers (56,413
+instances). The Vt stage then read -5.0 ps of setup at SS on ``axil_rst_n`` into
+``u_axil_reset.stage[0]`` and swapped that register's clock leaf ``clkbuf_leaf_169`` (BUFx16f, five
+sinks) to RVT, which makes its capture clock later: +3.7 ps in its own timing, +5.5 ps in the sign-off
+run, hold +19.7 ps at SS and +5.3 ps at FF.
+
+.. list-table:: Run 22 against run 18 (release 1.2) and run 21
+   :header-rows: 1
+
+   * - Figure
+     - Run 18
+     - Run 21
+     - Run 22
+   * - power on the workload (sign-off)
+     - 54.66 mW
+     - 34.59 mW
+     - 34.61 mW (clock 6.83, sequential 3.00, combinational 1.17, macros 23.62; leakage 1.46)
+   * - setup at SS, TT, FF
+     - +25.0 ps at SS
+     - -11.8, +52.0, +87.2 ps
+     - +5.5, +58.8, +86.3 ps
+   * - hold at SS, TT, FF
+     - +5.7 ps at FF
+     - +20.3, +11.1, +3.5 ps
+     - +19.7, +11.1, +5.3 ps
+   * - core_clk insertion, skew at SS (own check)
+     - 333.2, 61.9 ps
+     - 369.0, 61.3 ps
+     - 360.1, 67.1 ps (skew 58.8 and 54.8 ps at TT and FF)
+   * - clock-pin slew at TT, port skew
+     - 36.0, 24.7 ps
+     - 38.0, 26.6 ps
+     - 38.4, 32.9 ps
+   * - IR drop
+     - 1.43%
+     - 1.41%
+     - 1.46% (10.25 mV)
+   * - cell area, wire length
+     - 8,375.0 um2, 542,904 um
+     - 8,377.5 um2, 553,184 um
+     - 8,378.5 um2, 554,616 um
+   * - instances, SLVT
+     - 54,644, 0
+     - 56,413, 0 of 163,648
+     - 56,413, 0 of 163,626
+   * - farthest nearest spare
+     - 25.7 um
+     - 25.7 um
+     - 25.7 um
+
+Run 18's column names only what its run record gives; a dash is a figure not carried there.
+
+Own checks on run 22: clock tree **fail** (core_clk insertion 360.1 ps at SS, latest
+``u_trie.table_data_q[77]``; skew 67.1, 58.8 and 54.8 ps pass; axil_clk 273.4 ps; the tree stage read
+379.6 ps), spares pass (25.7 um), scan shift 16 of 16, four-state reset 3 of 3 on the RTL and on the
+final netlist, SLVT 0 on every stage, abstract pins 30 of 30, read-back 6 of 6 with 0 unconstrained
+endpoints, ``views-compare`` 6 of 6 within 0.5 ps.
+
+.. list-table:: Wall time of run 22
+   :header-rows: 1
+
+   * - stage
+     - ended
+     - minutes
+   * - platform, synthesis, floorplan, grid
+     - 07:45
+     - 2
+   * - placement
+     - 07:56
+     - 11
+   * - tree
+     - 08:02
+     - 6
+   * - route and extraction
+     - 09:02
+     - 60
+   * - ECO round and extraction
+     - 09:56
+     - 53
+   * - last Vt step
+     - 09:57
+     - 1.4
+   * - GDS, views and read-back
+     - 10:10
+     - 12
+   * - own checks, then the sign-off run
+     - 10:43
+     - 34
+   * - ``--record``, then ``--release``
+     - 11:43
+     - 30 and 30
+
+The layout picture ``runs/layout.png`` is run 22's final GDS, and ``runs/run22_worst_paths.txt`` holds
+the worst setup and hold paths at SS and FF from its sign-off run (``make worst-paths``).
+
+**Insertion: cause and the measures after the release.** In the sign-off run's worst setup path the
+first-level buffer ``clkbuf_1_1_0`` takes 112.9 ps at SS, against 45 to 47 ps for the BUFx24 levels
+below it: the trunk repeater's wires to the four first-level buffers are long and ran on M4 and M5.
+Run 18's tree had the same levels, and its first-level inputs saw 72 to 104 ps of slew. The router
+gives the clock layer range to the nets above the leaves only; in run 21, 3,528 of the 3,895 um of
+the trunk and sibling nets lay on M4 and M5 (19 to 20 ohm/um in the platform's RC), none on M7.
+
+- Commit 27084c0 routes those nets on M6 and M7 (12 ohm/um). Global route of run 22's tree database
+  with each range, in scratch sessions: latest register at SS 347.4 ps on M6 to M7 against 386.4 ps on
+  M4 to M7 (the estimate that read 386.4 here came out 363.7 after detailed routing), earliest 290.0
+  against 322.1 ps, first-level input slew 86 to 105 against 122 to 155 ps, no overflow either way. A
+  scratch build of that commit from run 22's tree stage (6 routing threads) was in detailed routing
+  when this was written; no routed figure of it is given.
+- Commit 95ed05d gives the ECO round's clock trim an insertion aim of 340 ps at SS (the latest sink's
+  driver and its feeding buffer tried at every size, the whole tree retimed). On run 21's routed
+  database the trim alone took the latest sink from 369.2 to 361.2 ps in 45 s; it has not been through
+  legalisation, rerouting and extraction.
 
 What failed or went unchecked
 -----------------------------
 
 - Sign-off ``slack``: run 20 missed setup by 5.2 ps at SS into ``u_axil_reset.stage[0]`` and hold by
   0.5 ps at FF into ``u_both_reset.stage[0]``; run 21 misses setup by 11.8 ps at SS into
-  ``u_axil_reset.stage[0]``, every hold passing. All from ``axil_rst_n``. Release 1.3 is not signed off.
-- Own clock check: core_clk insertion 356.4 ps (run 20) and 369.0 ps (run 21) at SS, over the 350 ps
-  target.
-- ``--record`` and ``--release`` were not run in either, so ``runs/signoff.csv`` still holds release
-  1.2's figures.
-- Commit 9bc100f (the ECO round's SDC read after its SPEF) and the removal of the trunk end (d654156)
-  have not been through a build, and ``flow/vt_final.tcl`` is not yet a stage: its two swaps on run 21's
-  database passed only the sign-off ``slack`` check, alone.
+  ``u_axil_reset.stage[0]``, every hold passing. All from ``axil_rst_n``. Run 22 passes (+5.5 ps) after
+  the last Vt step, and release 1.3 is signed off from it.
+- Own clock check: core_clk insertion 356.4 ps (run 20), 369.0 ps (run 21) and 360.1 ps (run 22, the
+  release) at SS, over the 350 ps target. Listed; the two measures after the release are not yet
+  through a whole build.
+- ``--record`` and ``--release`` were not run on runs 20 and 21; on run 22 both passed.
+- The last Vt step judges SS and FF in one session; hold at TT is left to the sign-off run (+11.1 ps in
+  run 22). It swapped a clock leaf buffer, so that leaf's five sinks arrive later than the trim left
+  them.
 - Run 19's ``make signoff`` stopped at its own recipe, so run 19 has no own checks and no sign-off run
   beyond the power check.
 - The metal ECO's incremental route ended in DRT-1231 and 21 markers on run 20's database, and stopped
