@@ -478,11 +478,13 @@ case in full, and the testbench checks each first transfer in every run.
        CONTROL.ENABLE at 1 throughout
    * - ``axil_rst_n``
      - returns the registers to their reset values, except the hash seeds and GENERATION. ENABLE falls to
-       0, so no new header is taken, while the lookups in flight complete.
+       0, so no new header is taken, while the lookups in flight complete. A table command accepted before
+       the reset is still carried out.
      - ``awready``, ``wready`` and ``arready`` rise at the first ``axil_clk`` edge from edge 2 on (edge 2
        or 3), and the first handshake is at edge 4 or 5
    * - both together
-     - does both, clears the hash seeds and GENERATION, and sets the ``axil_clk`` phase
+     - does both, clears the hash seeds and GENERATION, and sets the ``axil_clk`` phase. If both are first
+       sampled low at one edge, a table command that has not finished is dropped
      - AXI4-Lite as above. ``hdr_ready`` stays low until a write sets CONTROL.ENABLE, then rises in the
        ``clk`` cycle after ``bvalid`` rises for that write
 

@@ -167,6 +167,8 @@ together, address first, data first), with ``bready`` high, and checks the effec
      - All five seeds
    * - HEADERS or ENTRIES clear, after two lookups
      - Every counter
+   * - TABLE_CMD write of a rule or SG row (TABLE_ADDR and TABLE_DATA written first)
+     - The row, read back with a new table read
 
 A write without effect must not be answered, and a write held through the reset must be answered. A write
 that takes effect may lose its response. The RTL gives these outcomes for every register:
@@ -200,6 +202,15 @@ that takes effect may lose its response. The RTL gives these outcomes for every 
 Where the address or the data was taken by E and the other one only after the release, the slave is
 left with one half of a write. The run then applies a second AXI4-Lite reset, because the interface
 document does not say what the half does to the next write.
+
+The run then writes TABLE_CMD during a core reset, asserts the AXI4-Lite reset 4 to 12 cycles later
+while the core reset stays, releases the two in either order and reads the row back after the FST
+clear. The command must be carried out, since it was accepted long before the AXI4-Lite reset.
+
+The TABLE_CMD checks fail on the RTL of commit 6ce0dab: the six writes whose later half was taken at
+-4, and both commands written during a core reset, leave the old row (``test=reset_axil`` run by
+``signoff run --only bench`` on that RTL with this bench, 8 errors). On that RTL the command reached the
+waiting state and was dropped at E. The fault ``table_command_axil_reset`` puts that behaviour back.
 
 The checks were seen to fail on scratch copies of the RTL. The seed check fails on the RTL before commit
 f605553 (six writes, each with its later half at -2). The counter check fails when the clear pulse is still

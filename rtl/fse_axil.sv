@@ -5,6 +5,7 @@ module fse_axil #(
   input  logic             axil_clk,
   input  logic             rst_n,
   input  logic             both_reset,
+  input  logic             reset_together,
   input  logic             scan_en,
 
   // AXI4-Lite
@@ -94,6 +95,7 @@ module fse_axil #(
   logic        table_error;
   logic        table_busy;
   logic [1:0]  command_state;
+  logic        command_write;
 
   // RESET STATE
   // The ready outputs come from axil_clk registers alone, because the ports have only
@@ -235,7 +237,7 @@ module fse_axil #(
   logic register_clk;
   logic read_data_load;
 
-  assign read_data_load  = command_state == COMMAND_ISSUED && table_command_done && !table_command_write;
+  assign read_data_load  = command_state == COMMAND_ISSUED && table_command_done && !command_write;
   assign register_update = !rst_n || both_reset || read_data_load ||
                            (write_execute && write_response == RESPONSE_OKAY);
 
@@ -310,23 +312,54 @@ module fse_axil #(
   // A command lost to a core reset is issued again once the reset ends. The done owed by the
   // core is tracked across an AXI4-Lite reset, so that the done of an abandoned command is
   // never taken for the next one.
-  logic command_owed;
-  logic command_issue;
+  //
+  // A command that is accepted but not on its macro at the first edge of an AXI4-Lite reset
+  // (waiting for its issue, for the end of a core reset or for an owed done) moves to the held
+  // store with its table, row, data and direction. The store issues it once the core is out of
+  // reset and no done is owed, and holds it until its done, whose read data is discarded. A
+  // command accepted later is issued after it. The store keeps one command: a second command
+  // abandoned while the first is still held is dropped. A reset of both domains whose resets are
+  // first sampled low at one clk edge (reset_together), as after power-up, empties the store.
+  //
+  // The store's valid flag survives the resets of both domains, so it starts from its power-up
+  // value. It and the mark of an accepted command are 32-bit codes rather than single flops, so
+  // that a power-up value passes for a command with a chance of 2^-32 each.
+  localparam logic [31:0] COMMAND_MARK = 32'h6D2B79C5;
+  localparam logic [31:0] HELD_MARK    = 32'h93A4E61B;
+
+  logic        command_owed;
+  logic        command_issue;
+  logic [31:0] command_mark;
+  logic        command_keep;
+  logic [31:0] held_mark;
+  logic        held_valid;
+  logic        held_issued;
+  logic        held_issue;
+  logic        held_clk;
+  logic        held_write;
+  logic [3:0]  held_table;
+  logic [7:0]  held_row;
+  logic [31:0] held_data [8];
 
   assign table_busy    = command_state != COMMAND_IDLE;
-  assign command_issue = rst_n && command_state == COMMAND_WAITING && !core_reset && !command_owed;
+  assign held_valid    = held_mark == HELD_MARK;
+  assign command_issue = rst_n && command_state == COMMAND_WAITING && !core_reset && !command_owed &&
+                         !held_valid;
+  assign held_issue    = held_valid && !held_issued && !core_reset && !command_owed;
+  // A command taken off its macro by a core reset is waiting again, even at the edge at which
+  // the state still shows it issued.
+  assign command_keep  = !rst_n && !reset_together && !held_valid && command_mark == COMMAND_MARK &&
+                         (command_state == COMMAND_WAITING || (command_state == COMMAND_ISSUED && core_reset));
 
   always_ff @(posedge axil_clk) begin
     if (!rst_n) begin
-      command_state       <= COMMAND_IDLE;
-      table_command_valid <= 1'b0;
-      table_command_write <= 1'b0;
-      table_error         <= 1'b0;
+      command_state <= COMMAND_IDLE;
+      command_write <= 1'b0;
+      table_error   <= 1'b0;
     end else begin
-      table_command_valid <= command_issue;
       if (write_execute && command_accept) begin
-        command_state       <= COMMAND_WAITING;
-        table_command_write <= write_value[1];
+        command_state <= COMMAND_WAITING;
+        command_write <= write_value[1];
       end else if (command_issue) begin
         command_state <= COMMAND_ISSUED;
       end else if (command_state == COMMAND_ISSUED) begin
@@ -345,18 +378,66 @@ module fse_axil #(
   end
 
   always_ff @(posedge axil_clk) begin
+    if (!rst_n || (command_state == COMMAND_ISSUED && table_command_done)) begin
+      command_mark <= '0;
+    end else if (write_execute && command_accept) begin
+      command_mark <= COMMAND_MARK;
+    end
+  end
+
+  always_ff @(posedge axil_clk) begin
+    table_command_valid <= command_issue || held_issue;
+  end
+
+  always_ff @(posedge axil_clk) begin
     if (core_reset || table_command_done) begin
       command_owed <= 1'b0;
-    end else if (command_issue) begin
+    end else if (command_issue || held_issue) begin
       command_owed <= 1'b1;
     end
   end
 
-  assign table_command_table = table_id;
-  assign table_command_row   = table_row;
+  // HELD COMMAND
+  always_ff @(posedge axil_clk) begin
+    if (!rst_n && reset_together) begin
+      held_mark <= '0;
+    end else if (command_keep) begin
+      held_mark <= HELD_MARK;
+    end else if (held_issued && table_command_done) begin
+      held_mark <= '0;
+    end
+  end
+
+  always_ff @(posedge axil_clk) begin
+    if (!held_valid || core_reset || table_command_done) begin
+      held_issued <= 1'b0;
+    end else if (held_issue) begin
+      held_issued <= 1'b1;
+    end
+  end
+
+  fse_clk_gate u_held_gate (
+    .clk         (axil_clk),
+    .enable      (command_keep),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_write <= command_write;
+    held_table <= table_id;
+    held_row   <= table_row;
+    for (int n = 0; n < 8; n++) begin
+      held_data[n] <= table_data[n];
+    end
+  end
+
+  assign table_command_write = held_valid ? held_write : command_write;
+  assign table_command_table = held_valid ? held_table : table_id;
+  assign table_command_row   = held_valid ? held_row : table_row;
 
   for (genvar n = 0; n < 8; n++) begin : g_command_data
-    assign table_command_data[32*n +: 32] = table_data[n];
+    assign table_command_data[32*n +: 32] = held_valid ? held_data[n] : table_data[n];
   end
 
   // READ CHANNELS

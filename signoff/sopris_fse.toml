@@ -129,3 +129,8 @@ fails = "bench:run/test=id"
 [[fault]]
 patch = "tests/faults/id_revision3.patch"
 fails = "bench:run/test=id"
+
+# A table command accepted but not yet on its macro dropped at an AXI4-Lite reset
+[[fault]]
+patch = "tests/faults/table_command_axil_reset.patch"
+fails = "bench:run/test=reset_axil"

@@ -1458,6 +1458,7 @@
   // before edge E, the first axil_clk edge after the clk edge that samples the reset low, or both after
   // the release. The caller checks the register and uses write_carried_out.
   bit    write_carried_out;
+  bit    write_held_through;
   string write_where;
 
   task automatic write_around_axil_reset(bit [15:0] address, bit [31:0] data, string name, int aw_at, int w_at,
@@ -1509,8 +1510,8 @@
     axil_bready = 1'b0;
     quiet_edge = axil_quiet_cycle;
     halves_apart = (aw_edge <= quiet_edge) != (w_edge <= quiet_edge);
-    write_carried_out = (aw_edge <= quiet_edge - 4 && w_edge <= quiet_edge - 4)
-                        || (aw_edge > quiet_edge && w_edge > quiet_edge);
+    write_held_through = aw_edge > quiet_edge && w_edge > quiet_edge;
+    write_carried_out = (aw_edge <= quiet_edge - 4 && w_edge <= quiet_edge - 4) || write_held_through;
     write_where = $sformatf("%s write with address at %0d and data at %0d clk edges from E", name,
                             aw_edge - quiet_edge, w_edge - quiet_edge);
     if (b_edge < 0)
@@ -1615,6 +1616,82 @@
     check_counters(write_where);
     read_counter(index, value);
     model.counters[index] = value;
+  endtask
+
+  // A carried-out TABLE_CMD write writes its row with the data it was issued with. Rule rows 40 to 63
+  // are outside every reference list. A write held through the reset finds TABLE_ADDR and TABLE_DATA
+  // at 0, so it writes a zero row 0 of the group-1 bucket table.
+  task automatic table_command_around_axil_reset(int aw_at, int w_at, int reset_at);
+    int table_id;
+    int row;
+    bit [255:0] written;
+    bit [255:0] value;
+
+    table_id = (reset_at + aw_at) % 2 == 0 ? TABLE_ACL : TABLE_SG;
+    row = 40 + (reset_at + 2 * aw_at + w_at) % 24;
+    for (int i = 0; i < 8; i++)
+      value[32 * i +: 32] = random32();
+    table_write(table_id, row, value);
+    for (int i = 0; i < 8; i++) begin
+      written[32 * i +: 32] = random32();
+      write_register(REG_TABLE_DATA0 + 16'(4 * i), written[32 * i +: 32]);
+    end
+    write_around_axil_reset(REG_TABLE_CMD, 32'h2, $sformatf("TABLE_CMD to table %0d row %0d", table_id, row),
+                            aw_at, w_at, reset_at);
+    data_cache_reset();
+    if (write_held_through)
+      model.table_write(TABLE_BUCKET0, 0, '0);
+    else if (write_carried_out)
+      model.table_write(table_id, row, written);
+    wait_table_idle();
+    table_read(table_id, row, value, 0);
+    if (value !== model.table_row(table_id, row))
+      fail($sformatf("%s: the row reads %h, expected %h", write_where, value, model.table_row(table_id, row)));
+  endtask
+
+  // A TABLE_CMD write accepted during a core reset waits for the core. An AXI4-Lite reset asserted
+  // before the core reset ends comes long after the write was accepted, so the write is still carried
+  // out once both resets are over. Both resets are sampled low at one edge, so seeds and generation
+  // return to 0.
+  task automatic table_command_waiting_over_axil_reset(bit axil_first);
+    int row;
+    bit [255:0] written;
+    bit [255:0] value;
+
+    row = 38 + int'(axil_first);
+    for (int i = 0; i < 8; i++)
+      value[32 * i +: 32] = random32();
+    table_write(TABLE_SG, row, value);
+    for (int i = 0; i < 8; i++) begin
+      written[32 * i +: 32] = random32();
+      write_register(REG_TABLE_DATA0 + 16'(4 * i), written[32 * i +: 32]);
+    end
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_cycles(4);
+    write_register(REG_TABLE_CMD, 32'h2);
+    wait_cycles(4);
+    @(negedge clk);
+    axil_rst_n = 1'b0;
+    wait_cycles(10);
+    if (axil_first)
+      axil_rst_n = 1'b1;
+    else
+      rst_n = 1'b1;
+    wait_cycles(6);
+    rst_n = 1'b1;
+    axil_rst_n = 1'b1;
+    model.seed = '{default: 0};
+    model.generation = 0;
+    model.age_timeout = 8'h78;
+    data_cache_reset();
+    wait_core_ready();
+    model.table_write(TABLE_SG, row, written);
+    wait_table_idle();
+    table_read(TABLE_SG, row, value, 0);
+    if (value !== written)
+      fail($sformatf("TABLE_CMD write accepted during a core reset, %s released first: SG row %0d reads %h, expected %h",
+                     axil_first ? "axil_rst_n" : "rst_n", row, value, written));
   endtask
 
   // AXI4-LITE RESET
@@ -1747,6 +1824,13 @@
       clear_around_axil_reset(4, 0, offset);
     end
 
+    // table command write at every offset
+    for (int offset = 0; offset < 12; offset++) begin
+      table_command_around_axil_reset(2, 2, offset);
+      table_command_around_axil_reset(0, 4, offset);
+      table_command_around_axil_reset(4, 0, offset);
+    end
+
     // the engine works after all of it
     for (int i = 0; i < 5; i++) begin
       write_register(REG_HASH_SEED1 + 16'(4 * i), seeds[i]);
@@ -1760,6 +1844,10 @@
     end
     wait_drain();
     check_counters("reset_axil");
+
+    // table commands accepted during a core reset, then an AXI4-Lite reset, both release orders
+    table_command_waiting_over_axil_reset(1);
+    table_command_waiting_over_axil_reset(0);
   endtask
 
   // BACK-PRESSURE
