@@ -477,8 +477,9 @@ case in full, and the testbench checks each first transfer in every run.
      - ``hdr_ready`` rises after edge 258, and the first header is taken at edge 259, with
        CONTROL.ENABLE at 1 throughout
    * - ``axil_rst_n``
-     - returns the registers to their reset values, except the hash seeds and GENERATION. ENABLE falls to
-       0, so no new header is taken, while the lookups in flight complete. A table command accepted before
+     - returns CONTROL, AGE_TICK, AGE_TIMEOUT, TABLE_ADDR, TABLE_DATA and STATUS.TABLE_ERROR to their reset
+       values, and keeps the hash seeds, GENERATION, AGE_STAMP, the counters and the core's STATUS bits.
+       ENABLE falls to 0, so no new header is taken, while the lookups in flight complete. A table command accepted before
        the reset is still carried out.
      - ``awready``, ``wready`` and ``arready`` rise at the first ``axil_clk`` edge from edge 2 on (edge 2
        or 3), and the first handshake is at edge 4 or 5

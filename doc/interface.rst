@@ -203,10 +203,10 @@ Entry format
      - Row of the first matching ACL rule, zero without a hit
    * - 180
      - ``sg_hit``
-     - A security-group rule matched
+     - A security-group rule matched, reported also when an ACL rule denies
    * - 186:181
      - ``sg_row``
-     - Row of the first matching SG rule, zero without a hit
+     - Row of the first matching SG rule, zero without a hit, reported also when an ACL rule denies
    * - 187
      - ``fst_hit``
      - The FST held a valid entry for the flow, bypassing the walk and the rules
@@ -224,7 +224,8 @@ Entry format
      - The FST held the key with an older table generation
    * - 199:192
      - ``generation``
-     - Table generation captured when the FST was probed
+     - Table generation captured when the FST was probed. For a malformed header, the generation current
+       when the header is taken into a lookup context
    * - 207:200
      - ``tcp_flags``
      - Header TCP flags
@@ -381,10 +382,11 @@ bits, which the macro places next to its address pins.
        by the l bits v, l from 0 to 3
    * - 96:89
      - ``child_base``
-     - Row in bank 1 of the node's first child
+     - Row in bank 1 of the node's first child. The sum with the child's offset wraps modulo 256 rows
    * - 88:79
      - ``result_base``
-     - Result index, in the other bank, of the node's first route result
+     - Result index, in the other bank, of the node's first route result. The sum with the result's
+       offset wraps modulo 1024 results
    * - 78:0
      - software
      - Stored and returned, not used by the lookup
@@ -509,6 +511,8 @@ Registers
 
 Addresses are byte addresses. Bits 1:0 of the address are ignored, and every access is a 32-bit word.
 Write strobes select the bytes written in read-write registers and are ignored by command registers.
+Bits that a register does not name read as 0 and are not stored (for example CONTROL above bit 0 and
+TABLE_ADDR outside bits 7:0 and 19:16).
 
 .. list-table::
    :header-rows: 1
@@ -545,12 +549,15 @@ Write strobes select the bytes written in read-write registers and are ignored b
      - HASH_SEED1 to 4
      - RW
      - 0x00000000
-     - Bucket hash seeds of groups 1 to 4, kept over a reset of one domain alone
+     - Bucket hash seeds of groups 1 to 4, kept over a reset of one domain alone. A header is hashed with
+       the seeds in effect when it is taken into a lookup context: the hash register takes all five at
+       that ``clk`` edge, and a seed write takes effect at the ``axil_clk`` edge at which ``bvalid`` rises
+       for it
    * - 0x0020
      - HASH_SEED_FST
      - RW
      - 0x00000000
-     - FST hash seed, kept over a reset of one domain alone
+     - FST hash seed, kept over a reset of one domain alone, taken with the bucket seeds
    * - 0x0024
      - GENERATION
      - RO
@@ -565,7 +572,9 @@ Write strobes select the bytes written in read-write registers and are ignored b
      - AGE_TICK
      - RW
      - 0x32A9F87F
-     - Core cycles per age tick, minus one (default 850,000,000 cycles, one second)
+     - Core cycles per age tick, minus one (default 850,000,000 cycles, one second). A new value applies
+       to the running tick, which ends when the prescaler reaches it, or at once if the prescaler has
+       passed it.
    * - 0x0030
      - AGE_TIMEOUT
      - RW
@@ -587,7 +596,8 @@ Write strobes select the bytes written in read-write registers and are ignored b
      - TABLE_CMD
      - WO
      - none
-     - Write bit 0 to read the row into TABLE_DATA, bit 1 to write TABLE_DATA to the row. Reads return 0.
+     - Write bit 0 to read the row into TABLE_DATA, bit 1 to write TABLE_DATA to the row. A read sets the
+       data words above the row's width to 0. Reads return 0.
    * - 0x0060 to 0x007C
      - TABLE_DATA0 to 7
      - RW
@@ -597,7 +607,7 @@ Write strobes select the bytes written in read-write registers and are ignored b
      - counters
      - RO, write clears
      - 0x00000000
-     - Event counters, table below
+     - Event counters, table below. A write clears the counter whatever its data and strobes.
 
 .. list-table:: Counters
    :header-rows: 1
@@ -682,7 +692,8 @@ waits for a free cycle of its macro as follows:
 - Trie banks: the access uses a walk slot that no walk holds. A waiting access keeps new walks out of
   the next slot that frees.
 - FST tables: the access goes through the FST write engine, in order with inserts, deletes and the
-  sweep. A write of a key way or of the result row replaces the whole row.
+  sweep. A write of a key way or of the result row replaces the whole row. An FST table access, also one
+  that waited through a core reset, is served after the FST clear has ended.
 
 During a core reset a table command waits and TABLE_BUSY stays set until the reset ends.
 
@@ -729,8 +740,9 @@ the first ``clk`` cycle in which both resets are asserted together may end on an
        256 cycles after the release before ``hdr_ready`` can rise. The bucket, trie and rule tables, every
        AXI4-Lite register and GENERATION keep their values. ``axil_clk`` keeps running.
    * - ``axil_rst_n`` alone
-     - Returns every register to its reset value except the hash seeds and GENERATION. CONTROL.ENABLE
-       returns to 0, so no new header is accepted, while the lookups in flight complete and the tables
+     - Returns CONTROL, AGE_TICK, AGE_TIMEOUT, TABLE_ADDR, TABLE_DATA and STATUS.TABLE_ERROR to their
+       reset values. The hash seeds, GENERATION, AGE_STAMP, the counters and the STATUS bits that show core
+       state keep their values. CONTROL.ENABLE returns to 0, so no new header is accepted, while the lookups in flight complete and the tables
        are kept. The slave's ready and valid outputs are low during the reset, and a transfer in
        progress is abandoned. A write whose address and data were both accepted at least two
        ``axil_clk`` edges before the first ``axil_clk`` edge after the ``clk`` edge that samples the
@@ -779,7 +791,9 @@ samples the reset high, which is edge 0.
 
 Once the FST clear has ended and no lookup is in flight, a write that sets CONTROL.ENABLE raises
 ``hdr_ready`` in the ``clk`` cycle after the one in which ``bvalid`` rises for that write. The first header
-can therefore be transferred at the first edge at which the write response can be taken.
+can therefore be transferred at the first edge at which the write response can be taken. A write that
+clears ENABLE lowers ``hdr_ready`` in the ``clk`` cycle after the one in which ``bvalid`` rises for it, so
+the last header can be taken at the edge that ends the cycle in which ``bvalid`` rises.
 
 Requests that meet
 ------------------
@@ -804,7 +818,9 @@ Requests that meet
    * - Counter read and increment at one edge
      - The read returns the value before the increment, and the increment shows in the next read.
    * - Counter clear and increment at one edge
-     - The clear wins, and that event is not counted.
+     - A write to a counter clears it at the first ``axil_clk`` edge after ``bvalid`` rises for the write.
+       Events of transfers before that edge are not counted, and the clear wins over an increment at
+       that edge.
    * - Generation bump and lookups in flight
      - A lookup uses the generation captured at its FST probe for the hit test and reports it in the entry.
        Its insert is dropped, and counted in FST_DROPS, if the generation has changed when the write engine

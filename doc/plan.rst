@@ -47,7 +47,7 @@ equals ``{vpc_id, dst_ip[31:32-n]}``. A valid row with another tag is a collisio
 set, and otherwise a plain miss.
 
 Groups are taken from 4 down to 1. The first group that hits starts a walk. A collision met before any
-group has matched ends the lookup with reason COLLISION, because the route may sit in the trie that lost
+prefix has matched ends the lookup with reason COLLISION, because the route may sit in the trie that lost
 the bucket. When no group is left, the lookup ends with reason NO_ROUTE.
 
 Trie walk
@@ -66,7 +66,8 @@ child's child bitmap is not used.
 
 The longest match of the group (the child's, else the root's) selects its route result word. Results of a
 root are in bank 1 and results of a child in bank 0. When the group has no match, the walk goes on with the
-next shorter group that hits, or ends as described under Bucket probe. A walk never visits more than one
+next shorter group that hits, unless a collided group comes first, which ends the lookup with reason
+COLLISION. With no group left it ends as described under Bucket probe. A walk never visits more than one
 root and one child per group.
 
 Route and rules
@@ -111,13 +112,15 @@ from its own fresh read of the set:
   the way that holds the key, or else takes an invalid way (way 0 first), or else replaces the way with
   the greater age (way 0 on a tie) and counts an eviction. It writes the key way and the result row with
   the current stamp, the generation, the direction and the route pointer.
-- A delete clears the valid bit of the way that holds the key, if any.
+- A delete clears the valid bit of the way that holds the key, if any. A delete or a sweep clears only
+  the valid bit of the half; the rest of the half keeps its value.
 - The sweep visits sets in order, one set per visit. It clears every valid way that is expired or holds
   an older generation, and counts each in FST_SWEEPS. It visits in every cycle in which the engine has no
   other request, and at least once every 16 cycles. A sweep pass ends when the sweep has visited set 255.
 - A table access reads or writes one row.
 
-After a core reset the engine clears all 256 sets before ``hdr_ready`` can rise. The age stamp counts
+After a core reset the engine clears all 256 sets before ``hdr_ready`` can rise. That clear writes every
+result row as 0 and leaves the key rows. The age stamp counts
 ticks of AGE_TICK + 1 core cycles.
 
 Entry
@@ -182,7 +185,13 @@ the limit.
    * - 15
      - Entry in the output register, ``flow_valid`` high
 
-Sustained throughput with 8 contexts is set by the context count over the lookup time under load. The
+Sustained throughput with 8 contexts is set by the context count over the lookup time under load. One
+lookup every 8 cycles at 8 contexts and every 4 at 16 holds for the reference lookup on distinct flows
+(3.27 cycles per lookup at 8 contexts in the bench's workload run, sign-off run of run 22). When every header inserts into one FST
+set, the write engine sets the rate instead: an operation on a set waits until the write of the one
+before on that set is done, and the write takes the port in a cycle of its own, so the inserts are at
+least four cycles apart. That holds the block to about one lookup every 4 cycles whatever the context
+count (read from the RTL; the bench does not measure a stream of this kind). The
 ingress takes two headers in three cycles at most, because a freed context is seen one cycle late.
 
 Trie walk slots
