@@ -468,6 +468,57 @@ if { $spliced != 1 } {
   error "expected one H-tree root below the register root, found $spliced"
 }
 
+# LONE REGISTERS ON UPPER LEVELS
+# The builder can hang a register straight on a buffer above the leaves. In run 23 it put
+# u_fst.s1_key[39] and u_assembler.malformed_event on two level-4 buffers. Such a buffer then
+# passes for a leaf: the level split below skips it, and gates and spares are hung on its net,
+# which left two level-4 nets with 52 and 90 loads and registers up to 250 ps late at the tree
+# stage. Each such register gets a leaf buffer of its own beside it, so that every net above the
+# leaves drives buffers alone.
+set lone_leaves 0
+set pending [list $drive_net]
+while { [llength $pending] > 0 } {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set buffers 0
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [is_tree_buffer $inst] } {
+      if { ![string match clkload* [$inst getName]] } {
+        incr buffers
+        set output [[$inst findITerm Y] getNet]
+        if { $output ne "NULL" } {
+          lappend pending $output
+        }
+      }
+    } elseif { [regexp {^(SDFH|DFF)} [[$inst getMaster] getName]] } {
+      lappend registers $iterm
+    }
+  }
+  if { $buffers == 0 } {
+    continue
+  }
+  foreach iterm $registers {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    set leaf [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_$first_vt] clk_lone_leaf_$lone_leaves]
+    set leaf_net [odb::dbNet_create $block clk_lone_leaf_net_$lone_leaves]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm A] connect $net
+    [$leaf findITerm Y] connect $leaf_net
+    $iterm disconnect
+    $iterm connect $leaf_net
+    $leaf setLocation $x $y
+    $leaf setPlacementStatus PLACED
+    incr lone_leaves
+  }
+}
+summary "registers above the leaves given a leaf buffer %d" $lone_leaves
+
 # GATE COPIES AS LEAVES
 # A gate copy drives its registers as a leaf buffer drives its own, so it hangs on the net that
 # feeds the nearest register leaf buffer, and a gated register passes as many stages as a free
