@@ -130,13 +130,22 @@ check-spares-selftest: place
 	  if [ $$status -ne 2 ]; then echo "check-spares-selftest: missing database gave status $$status, expected 2"; exit 1; fi
 	@echo "check-spares-selftest: PASS"
 
-# The floorplan check must fail on a copy of the placed database with hdr_* on the north edge.
+# The floorplan check must fail on a copy of the placed database with hdr_* on the north edge, and on
+# one whose last core chain and AXI4-Lite chain cross over.
 check-floorplan-selftest: place
 	$(FRONT_ENV) FSE_CASE_INPUT=$(DESIGN_BUILD)/3_place.odb FSE_CASE_OUTPUT=$(DESIGN_BUILD)/case_north_hdr.odb \
 	  $(OPENROAD) tests/cases/floorplan_north_hdr.tcl
 	status=0; $(FRONT_ENV) FSE_CHECK_FLOORPLAN=$(DESIGN_BUILD)/2_floorplan.odb \
 	  FSE_CHECK_PLACED=$(DESIGN_BUILD)/case_north_hdr.odb $(OPENROAD) scripts/check_floorplan.tcl || status=$$?; \
 	  if [ $$status -ne 1 ]; then echo "check-floorplan-selftest: moved pins gave status $$status, expected 1"; exit 1; fi
+	$(FRONT_ENV) FSE_CASE_INPUT=$(DESIGN_BUILD)/3_place.odb FSE_CASE_OUTPUT=$(DESIGN_BUILD)/case_mixed_clocks.odb \
+	  $(OPENROAD) tests/cases/scan_mixed_clocks.tcl
+	status=0; $(FRONT_ENV) FSE_CHECK_FLOORPLAN=$(DESIGN_BUILD)/2_floorplan.odb \
+	  FSE_CHECK_PLACED=$(DESIGN_BUILD)/case_mixed_clocks.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	  > $(DESIGN_BUILD)/case_mixed_clocks.log 2>&1 || status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "check-floorplan-selftest: crossed clocks gave status $$status, expected 1"; exit 1; fi; \
+	  grep -q '^FAIL  chains keep to one clock' $(DESIGN_BUILD)/case_mixed_clocks.log || \
+	  { echo "check-floorplan-selftest: crossed clocks did not fail 'chains keep to one clock'"; exit 1; }
 	@echo "check-floorplan-selftest: PASS"
 
 picture: place

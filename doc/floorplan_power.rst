@@ -183,6 +183,11 @@ BUFx16f at the leaves, and add these steps of our own around it:
   from the pin to the centre of the sinks. The builder's two root buffers there are removed, so
   the repeater drives the first level of the tree. The divider's gate is fed from that repeater,
   which keeps ``axil_clk`` within its limit.
+- A register that the builder hangs straight on a buffer above the leaves gets a BUFx12 leaf of its
+  own beside it, so that every net above the leaves drives buffers alone. On run 23's placement two
+  registers sat on level-4 buffers; those buffers then passed for leaves, the split below skipped
+  them and gates were hung on their nets (52 and 90 loads), and the latest register reached 637 ps
+  at SS at the tree stage against 380 ps with the leaf buffers.
 - The builder's own tree to the gate copies is removed. Each copy hangs on the net that feeds its
   nearest register leaf buffer and drives its registers directly, so a gated register passes as
   many stages as a free one.

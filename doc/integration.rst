@@ -605,7 +605,7 @@ to ``scan_out[i]``. Each stage inverts, so a chain of odd length shifts its inpu
 AXI4-Lite registers form chain 15, and the core flops the other 15, so no shift path crosses between
 the two clock trees. Both clocks come from ``clk``, so the chains need no lockup latch.
 
-.. list-table:: Scan chains, run 13, commit 2a959ef
+.. list-table:: Scan chains, run 24, commit efdd7c0 (``scan_chains.txt`` of the placement)
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -613,20 +613,23 @@ the two clock trees. Both clocks come from ``clk``, so the chains need no lockup
      - Flops each
      - Clock
      - Output
-   * - 0 to 4
+   * - 0 to 7
      - 597
      - ``core_clk``
      - inverted
-   * - 5 to 14
+   * - 8 to 14
      - 596
      - ``core_clk``
      - as shifted in
    * - 15
-     - 594
+     - 866
      - ``axil_clk``
      - as shifted in
 
-The 272 spare flops are on no chain. Every input but the clock is tied low, and the shift view leaves
+Chain 15 holds every AXI4-Lite register, the 269 of the table command kept over an AXI4-Lite reset
+among them, so it is the longest chain and sets the shift length.
+
+The 284 spare flops are on no chain. Every input but the clock is tied low, and the shift view leaves
 them out of its case analysis.
 
 ``scan_en`` high selects the scan input of every flop and opens every clock gate. ``scan_mode`` high
@@ -634,7 +637,7 @@ holds the divider's gate open, so ``axil_clk`` follows ``clk`` and chain 15 shif
 must be 0 in functional operation, where the func SDC holds them by case analysis, and both must be held
 at 1 through shift. The shift view puts the constant of ``scan_en`` on the scan flops' SE pins instead
 of the port (Checks on the views, Shift in plain OpenSTA), so in shift both test inputs are untimed.
-Shift runs on ``clk`` at 100 MHz, so a full load of 597 cycles takes 5.97 us. Our SDC covers functional
+Shift runs on ``clk`` at 100 MHz, so a full load of 866 cycles takes 8.66 us. Our SDC covers functional
 operation and shift only. Capture with ``scan_mode`` high is not constrained. ``scripts/scan_shift.sh``
 shifts random data through all 16 chains of the final netlist and passed 16 of 16 in run 13.
 

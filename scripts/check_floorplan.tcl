@@ -392,6 +392,7 @@ proc check_scan_chains { block } {
 
   set visited {}
   set lengths {}
+  set axil_counts {}
   set broken 0
   for { set chain 0 } { $chain < $chain_count } { incr chain } {
     set port [$block findBTerm "scan_in\[$chain\]"]
@@ -402,6 +403,7 @@ proc check_scan_chains { block } {
     }
     set net [$port getNet]
     set length 0
+    set axil 0
     set end ""
     while { 1 } {
       set loads [scan_loads $net]
@@ -420,6 +422,9 @@ proc check_scan_chains { block } {
       }
       lappend visited $target
       incr length
+      if { [string match u_axil.* [$target getName]] } {
+        incr axil
+      }
       set net [[$target findITerm QN] getNet]
       if { $net eq "NULL" } {
         set end "open QN at [$target getName]"
@@ -432,6 +437,7 @@ proc check_scan_chains { block } {
     }
     result $ok "chain $chain" "$length flops, scan_in\[$chain\] to $end"
     lappend lengths $length
+    lappend axil_counts $axil
   }
   set shortest [tcl::mathfunc::min {*}$lengths]
   set longest [tcl::mathfunc::max {*}$lengths]
@@ -446,9 +452,34 @@ proc check_scan_chains { block } {
     "[expr { [llength $visited] - $spares_on_chains }] of [llength $scan_flops] flops on $chain_count chains"
   result [expr { $spares_on_chains == 0 && $spares_enabled == 0 }] "spare flops off the chains" \
     "[llength $spare_flops] spare flops, $spares_on_chains on a chain, $spares_enabled on scan_en"
-  # Chains are split by clock, so the AXI4-Lite chain can differ from the core chains by a few
-  # flops. One percent of the longest chain costs that many shift cycles and no more.
-  result [expr { $longest - $shortest <= max(2, $longest / 100) }] "chain balance" "$shortest to $longest flops"
+  # Chains are split by clock (flow/scan_stitch.tcl), so each chain holds the registers of one
+  # clock and balance is judged among the chains of each clock: one percent of the longest chain
+  # costs that many shift cycles and no more. The lengths of the two groups follow from their
+  # register counts and are reported.
+  set mixed 0
+  set by_clock [dict create core {} axil {}]
+  foreach length $lengths axil $axil_counts {
+    if { $axil == 0 } {
+      dict lappend by_clock core $length
+    } elseif { $axil == $length } {
+      dict lappend by_clock axil $length
+    } else {
+      incr mixed
+    }
+  }
+  result [expr { $mixed == 0 }] "chains keep to one clock" "$mixed chains mix AXI4-Lite and core registers"
+  foreach {group name} {core core_clk axil axil_clk} {
+    set group_lengths [dict get $by_clock $group]
+    if { [llength $group_lengths] == 0 } {
+      result 0 "chain balance, $name" "no chain of $name registers"
+      continue
+    }
+    set group_shortest [tcl::mathfunc::min {*}$group_lengths]
+    set group_longest [tcl::mathfunc::max {*}$group_lengths]
+    result [expr { $group_longest - $group_shortest <= max(2, $group_longest / 100) }] "chain balance, $name" \
+      "[llength $group_lengths] chains, $group_shortest to $group_longest flops"
+  }
+  puts [format "note  %-30s %s" "longest chain" "$longest flops (shift cycles), shortest $shortest"]
 }
 
 set out_dir [expr { [info exists ::env(FSE_OUT)] ? $::env(FSE_OUT) : "build/sopris_fse" }]
