@@ -153,8 +153,9 @@ Every ``DFFHQNx1`` to ``x3`` is replaced by the ``SDFH`` of the same drive and f
 before sizing, with SE on ``scan_en``. After global placement the flops are ordered along
 horizontal stripes, alternately east and west. The AXI4-Lite registers, which run on the
 divided clock, form a chain of their own, and the core flops are cut into the other 15, so no
-shift path crosses between the two clock trees. Chain lengths differ by at most 1% of the
-longest chain. Each chain starts at the end nearer the southwest corner and
+shift path crosses between the two clock trees. The lengths of the core chains differ by at
+most 1% of the longest; the AXI4-Lite chain's length is that clock's register count (866 flops in
+run 24, against 596 and 597 on the core chains), and it sets the shift length. Each chain starts at the end nearer the southwest corner and
 runs from ``scan_in[i]`` to ``scan_out[i]``, whose tie in the RTL is removed. SDFH has only
 QN, so each stage inverts and a chain of odd length shifts its input out inverted.
 ``scan_chains.txt`` lists every chain with its length and polarity. The design holds no

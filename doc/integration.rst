@@ -34,6 +34,13 @@ with the Liberty models' data transitions indexed from 5 to 320 ps. The four spa
 hang on ``clknet_4_1__leaf_axil_clk_regs`` in release 1.2. The tables below keep run 13's figures
 unless they name run 15. Release 1.2's own figures are in its run record.
 
+Releases 1.3 and 1.4 are new layouts of the same outline, pin sides, grid and views flow, built by
+``make signoff`` in runs 22 and 24 (``runs/11-release-1.3.rst``, ``runs/12-release-1.4.rst``); neither
+is signed off, since core_clk insertion is over its 350 ps target (360.1 and 360.3 ps at SS). Release
+1.4's RTL keeps a TABLE_CMD write accepted before an AXI4-Lite reset (interface document, Resets) and
+adds 270 AXI4-Lite registers; its scan chains are given under Scan. Tables below that name no later run
+keep run 13's figures.
+
 Views
 -----
 
@@ -639,7 +646,7 @@ at 1 through shift. The shift view puts the constant of ``scan_en`` on the scan 
 of the port (Checks on the views, Shift in plain OpenSTA), so in shift both test inputs are untimed.
 Shift runs on ``clk`` at 100 MHz, so a full load of 866 cycles takes 8.66 us. Our SDC covers functional
 operation and shift only. Capture with ``scan_mode`` high is not constrained. ``scripts/scan_shift.sh``
-shifts random data through all 16 chains of the final netlist and passed 16 of 16 in run 13.
+shifts random data through all 16 chains of the final netlist and passed 16 of 16 in run 24.
 
 Liberty models
 --------------

@@ -1,25 +1,52 @@
 Releases
 ========
 
-Sopris-FSE has been released four times, each from one commit whose build ended in SIGNOFF PASS.
-Release 1.0 is the first signed-off layout. Release 1.1 keeps its RTL and adds spare cells and new
-hand-off views. Release 1.2 changes the specification in two places, through the RTL and a
+Sopris-FSE has been released five times, each from one commit whose sign-off run (``--release``) ended
+in SIGNOFF PASS. Release 1.0 is the first signed-off layout. Release 1.1 keeps its RTL and adds spare
+cells and new hand-off views. Release 1.2 changes the specification in two places, through the RTL and a
 metal-only ECO on release 1.1's final database. Release 1.3 takes release 1.2's RTL with SRAM clock
-gates into a new layout for power.
+gates into a new layout for power. Release 1.4 mends the loss of a table command at an AXI4-Lite reset
+and lays the block out again. Releases 1.0 to 1.2 are signed off. Releases 1.3 and 1.4 are not: the
+project's own clock check reads core_clk insertion over its 350 ps target in both, and the design is
+signed off only when the sign-off command and the project's own checks all pass.
+
+Release 1.4
+-----------
+
+Release 1.4 keeps a TABLE_CMD write that an AXI4-Lite reset used to lose: a command accepted but not
+yet on its macro when the reset is seen is held with its table, row, data and direction, and issued
+once the core is out of reset (commit 3990389; interface document, Resets). Its flow routes the clock
+tree's nets above the leaves on M6 and M7, gives the ECO round's clock trim an insertion aim, and gives
+a register that the tree builder hangs on a buffer above the leaves a leaf buffer of its own
+(efdd7c0). Run 24 built commit efdd7c0 from an empty build folder in one make run
+(``make release-1.4``), and its run record is ``runs/12-release-1.4.rst``. That make run's sign-off
+run passed every check but ``record`` (cell area, cells, endpoints and wire length moved from release
+1.3's recorded figures with the held store); ``signoff run --record`` then passed 29 checks and
+wrote ``runs/signoff.csv``, and ``signoff run --release`` passed 30, each a run of its own on the
+same database. Run 24 reads 34.78 mW on the workload, setup +4.9, +55.3 and +83.2 ps and hold +28.7,
++15.0 and +4.7 ps at SS, TT and FF.
+
+Release 1.4 is **not signed off**. The own clock check reads 360.3 ps of core_clk insertion at SS
+against 350 ps, and the miss stands in ``signoff/pending`` under ``clock_tree`` with its cause: the ECO
+round's trim reached 353.7 ps, and the last Vt step put the clock leaf of ``u_axil_reset.stage[0]`` on
+RVT to pass setup from ``axil_rst_n``, which made a spare flop on that leaf the latest sink. Every other
+target is met (README, Targets).
 
 Release 1.3
 -----------
 
 Release 1.3 clocks each SRAM through a clock gate of its own to save power (*Floorplan and power
-grid*, Power). It is **signed off at commit a2889c7**, which run 22 built from an empty build folder
-in one make run (``make release-1.3``), and its run record is ``runs/11-release-1.3.rst``. That make
+grid*, Power). It was built at commit a2889c7 by run 22 from an empty build folder in one make run
+(``make release-1.3``), and its run record is ``runs/11-release-1.3.rst``. It is **not signed off**:
+its sign-off runs passed, but the own clock check reads core_clk insertion over the target (below). That make
 run's sign-off run passed every check but ``record`` (power and wire length moved from release 1.2's
 recorded figures); ``signoff run --record`` then passed 29 checks and wrote ``runs/signoff.csv``, and
 ``signoff run --release`` passed 30, each a run of its own on the same database. Run 22 reads 34.61 mW
 on the workload, setup +5.5, +58.8 and +86.3 ps and hold +19.7, +11.1 and +5.3 ps at SS, TT and FF.
 Commit a2889c7 adds a last Vt step after the final extraction (``flow/vt_final.tcl``), which swapped
-one clock leaf buffer to RVT and took setup at SS from -5.0 to +3.7 ps in its own timing. One target
-is missed and listed: the own clock check reads 360.1 ps of core_clk insertion at SS against 350 ps.
+one clock leaf buffer to RVT and took setup at SS from -5.0 to +3.7 ps in its own timing. The own
+clock check reads 360.1 ps of core_clk insertion at SS against 350 ps, so release 1.3 is not signed
+off; release 1.4 carries the same miss (360.3 ps), listed in ``signoff/pending``.
 
 Before it, run 20 built commit 8f86ad2 from an empty build
 folder in one make run, and its sign-off run ended in SIGNOFF FAIL with 28 checks passing. The power on

@@ -622,8 +622,8 @@ stage, views read back 6 of 6 and ``views-compare`` 6 of 6 within 0.5 ps.
 The layout picture ``runs/layout.png`` was run 21's final GDS (now run 22's), and ``runs/run21_worst_paths.txt`` holds
 the worst setup and hold paths at SS and FF from its sign-off run (``make worst-paths``).
 
-Run 22: release 1.3, signed off
--------------------------------
+Run 22: release 1.3
+-------------------
 
 **What changed since run 21.** Commit a2889c7 holds the ECO round's SDC read after its SPEF (9bc100f),
 the clock tree of run 20 (the trunk-end buffer taken out, d654156), and the last Vt step as a stage of
@@ -640,7 +640,8 @@ SIGNOFF FAIL with 29 checks passing and only ``record`` failing (``power_mw`` 34
 1.2's recorded 54.661, ``wire_length_um`` 554,616 against 542,904). On the same database,
 ``signoff run --record`` (own ``--out``, 10:43 to 11:13) ended in **SIGNOFF PASS**, 29 passed, and wrote
 ``runs/signoff.csv``; then ``signoff run --release`` (own ``--out``, 11:13 to 11:43) ended in
-**SIGNOFF PASS**, 30 passed. Release 1.3 is signed off at commit a2889c7.
+**SIGNOFF PASS**, 30 passed. The own clock check fails on core_clk insertion (below), so release 1.3,
+at commit a2889c7, is not signed off.
 
 .. code-block:: text
 
@@ -773,7 +774,7 @@ What failed or went unchecked
 - Sign-off ``slack``: run 20 missed setup by 5.2 ps at SS into ``u_axil_reset.stage[0]`` and hold by
   0.5 ps at FF into ``u_both_reset.stage[0]``; run 21 misses setup by 11.8 ps at SS into
   ``u_axil_reset.stage[0]``, every hold passing. All from ``axil_rst_n``. Run 22 passes (+5.5 ps) after
-  the last Vt step, and release 1.3 is signed off from it.
+  the last Vt step, and release 1.3 is built from it; with the insertion miss below it is not signed off.
 - Own clock check: core_clk insertion 356.4 ps (run 20), 369.0 ps (run 21) and 360.1 ps (run 22, the
   release) at SS, over the 350 ps target. Listed; the two measures after the release are not yet
   through a whole build.
