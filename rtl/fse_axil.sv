@@ -5,7 +5,6 @@ module fse_axil #(
   input  logic             axil_clk,
   input  logic             rst_n,
   input  logic             both_reset,
-  input  logic             reset_together,
   input  logic             scan_en,
 
   // AXI4-Lite
@@ -315,23 +314,29 @@ module fse_axil #(
   //
   // A command that is accepted but not on its macro at the first edge of an AXI4-Lite reset
   // (waiting for its issue, for the end of a core reset or for an owed done) moves to the held
-  // store with its table, row, data and direction. The store issues it once the core is out of
-  // reset and no done is owed, and holds it until its done, whose read data is discarded. A
-  // command accepted later is issued after it. The store keeps one command: a second command
-  // abandoned while the first is still held is dropped. A reset of both domains whose resets are
-  // first sampled low at one clk edge (reset_together), as after power-up, empties the store.
+  // store with its table, row, data and direction, whatever the other reset does. The store
+  // issues it once the core is out of reset and no done is owed, and holds it until its done,
+  // whose read data is discarded. While a command is held, TABLE_BUSY is set and every table
+  // register write is refused with SLVERR, so the one store keeps every command accepted before
+  // any sequence of resets.
   //
   // The store's valid flag survives the resets of both domains, so it starts from its power-up
-  // value. It and the mark of an accepted command are 32-bit codes rather than single flops, so
-  // that a power-up value passes for a command with a chance of 2^-32 each.
+  // value. It and the mark of an accepted command are each a pair of 32-bit registers whose XOR
+  // is a code, so that a power-up value passes for a command with a chance of 2^-32 each. Both
+  // registers of a pair load a data value at the set, rather than a constant: synthesis keeps
+  // every flop of a register that loads data, while it folds a register that only ever loads one
+  // constant into a single flop.
   localparam logic [31:0] COMMAND_MARK = 32'h6D2B79C5;
   localparam logic [31:0] HELD_MARK    = 32'h93A4E61B;
 
   logic        command_owed;
   logic        command_issue;
-  logic [31:0] command_mark;
+  logic [31:0] command_mark_a;
+  logic [31:0] command_mark_b;
+  logic        command_marked;
   logic        command_keep;
-  logic [31:0] held_mark;
+  logic [31:0] held_mark_a;
+  logic [31:0] held_mark_b;
   logic        held_valid;
   logic        held_issued;
   logic        held_issue;
@@ -341,15 +346,15 @@ module fse_axil #(
   logic [7:0]  held_row;
   logic [31:0] held_data [8];
 
-  assign table_busy    = command_state != COMMAND_IDLE;
-  assign held_valid    = held_mark == HELD_MARK;
-  assign command_issue = rst_n && command_state == COMMAND_WAITING && !core_reset && !command_owed &&
-                         !held_valid;
-  assign held_issue    = held_valid && !held_issued && !core_reset && !command_owed;
+  assign table_busy     = command_state != COMMAND_IDLE || held_valid;
+  assign command_marked = (command_mark_a ^ command_mark_b) == COMMAND_MARK;
+  assign held_valid     = (held_mark_a ^ held_mark_b) == HELD_MARK;
+  assign command_issue  = rst_n && command_state == COMMAND_WAITING && !core_reset && !command_owed;
+  assign held_issue     = held_valid && !held_issued && !core_reset && !command_owed;
   // A command taken off its macro by a core reset is waiting again, even at the edge at which
   // the state still shows it issued.
-  assign command_keep  = !rst_n && !reset_together && !held_valid && command_mark == COMMAND_MARK &&
-                         (command_state == COMMAND_WAITING || (command_state == COMMAND_ISSUED && core_reset));
+  assign command_keep   = !rst_n && command_marked &&
+                          (command_state == COMMAND_WAITING || (command_state == COMMAND_ISSUED && core_reset));
 
   always_ff @(posedge axil_clk) begin
     if (!rst_n) begin
@@ -377,11 +382,16 @@ module fse_axil #(
     end
   end
 
+  // Marked from the accept to the done or the reset
   always_ff @(posedge axil_clk) begin
-    if (!rst_n || (command_state == COMMAND_ISSUED && table_command_done)) begin
-      command_mark <= '0;
+    if (!rst_n) begin
+      command_mark_a <= '0;
+      command_mark_b <= ~COMMAND_MARK;
     end else if (write_execute && command_accept) begin
-      command_mark <= COMMAND_MARK;
+      command_mark_a <= write_value;
+      command_mark_b <= write_value ^ COMMAND_MARK;
+    end else if (command_state == COMMAND_ISSUED && table_command_done) begin
+      command_mark_b <= command_mark_a ^ ~COMMAND_MARK;
     end
   end
 
@@ -398,13 +408,13 @@ module fse_axil #(
   end
 
   // HELD COMMAND
+  // Valid from the keep to the held command's done
   always_ff @(posedge axil_clk) begin
-    if (!rst_n && reset_together) begin
-      held_mark <= '0;
-    end else if (command_keep) begin
-      held_mark <= HELD_MARK;
+    if (command_keep) begin
+      held_mark_a <= command_mark_a;
+      held_mark_b <= command_mark_a ^ HELD_MARK;
     end else if (held_issued && table_command_done) begin
-      held_mark <= '0;
+      held_mark_b <= held_mark_a ^ ~HELD_MARK;
     end
   end
 

@@ -68,22 +68,6 @@ module sopris_fse #(
     .pipelined_reset_n (both_rst_n)
   );
 
-  // A reset of both domains whose two resets are first sampled low at one clk edge, as after
-  // power-up, empties the AXI4-Lite side's held table command (fse_axil). reset_together is high
-  // from the cycle after that edge while both resets stay low.
-  logic core_was_up;
-  logic axil_was_up;
-  logic together_seen;
-  logic reset_together;
-
-  assign reset_together = !both_rst_n && (together_seen || (core_was_up && axil_was_up));
-
-  always_ff @(posedge clk) begin
-    core_was_up   <= core_rst_n;
-    axil_was_up   <= axil_reset_n;
-    together_seen <= reset_together;
-  end
-
   // CLOCK DIVIDER
   logic axil_clk;
 
@@ -123,7 +107,6 @@ module sopris_fse #(
     .axil_clk                (axil_clk),
     .rst_n                   (axil_reset_n),
     .both_reset              (~both_rst_n),
-    .reset_together          (reset_together),
     .scan_en                 (scan_en),
     .axil_awvalid            (axil_awvalid),
     .axil_awready            (axil_awready),

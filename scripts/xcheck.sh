@@ -102,8 +102,26 @@ if [ -n "$netlist" ]; then
   defines+=(-DXCHECK_NETLIST)
 fi
 
+# HELD COMMAND STORE
+# The valid pair of the held table command (u_axil.held_mark_a and held_mark_b) survives every reset
+# by design, so no reset can make it known in four-state simulation, while in silicon it starts from
+# a binary power-up value. The bench holds it at one that is no code from time 0 until the resets are
+# released; these statements force and release it in the RTL or in each of its 64 netlist flops.
+force_file=$WORK/held_force.svh
+release_file=$WORK/held_release.svh
+if [ -z "$netlist" ]; then
+  printf '      force dut.u_axil.%s = 32'"'"'h0;\n' held_mark_a held_mark_b > "$force_file"
+  printf '      release dut.u_axil.%s;\n' held_mark_a held_mark_b > "$release_file"
+else
+  grep -oE '\\u_axil\.held_mark_[ab]\[[0-9]+\][^ ]*' "$netlist" | sort -u > "$WORK/held_flops.txt"
+  count=$(wc -l < "$WORK/held_flops.txt")
+  [ "$count" -eq 64 ] || give_up "$netlist holds $count flops of u_axil.held_mark_a and held_mark_b, not 64"
+  sed 's/^\(.*\)$/      force dut.\1 .QN = 1'"'"'b1;/' "$WORK/held_flops.txt" > "$force_file"
+  sed 's/^\(.*\)$/      release dut.\1 .QN;/' "$WORK/held_flops.txt" > "$release_file"
+fi
+
 # BUILD
-iverilog -g2012 -s xcheck_tb "${defines[@]}" -o "$WORK/xcheck.vvp" "${sources[@]}" > "$WORK/compile.log" 2>&1
+iverilog -g2012 -s xcheck_tb "${defines[@]}" -I "$WORK" -o "$WORK/xcheck.vvp" "${sources[@]}" > "$WORK/compile.log" 2>&1
 if [ $? -ne 0 ]; then
   grep -v "sorry" "$WORK/compile.log" | head -20
   give_up "the simulation does not compile, see $WORK/compile.log"

@@ -134,3 +134,8 @@ fails = "bench:run/test=id"
 [[fault]]
 patch = "tests/faults/table_command_axil_reset.patch"
 fails = "bench:run/test=reset_axil"
+
+# A table command accepted while an earlier one is held over an AXI4-Lite reset
+[[fault]]
+patch = "tests/faults/table_command_while_held.patch"
+fails = "bench:run/test=reset_axil"

@@ -1694,6 +1694,165 @@
                      axil_first ? "axil_rst_n" : "rst_n", row, value, written));
   endtask
 
+  // Two AXI4-Lite resets during one core reset, each long after a TABLE_CMD write was accepted and
+  // answered. Both resets are sampled low at one edge with the core reset, so seeds and generation
+  // return to 0. Each accepted command is carried out once the resets are over. A second command that
+  // the slave refuses while TABLE_BUSY is set (SLVERR) has no effect instead.
+  task automatic table_command_twice_over_axil_reset(bit axil_first);
+    int row;
+    bit busy;
+    bit [1:0] response;
+    bit [31:0] status;
+    bit [255:0] first_written;
+    bit [255:0] second_old;
+    bit [255:0] second_written;
+    bit [255:0] value;
+
+    row = 36 + int'(axil_first);
+    for (int i = 0; i < 8; i++)
+      value[32 * i +: 32] = random32();
+    table_write(TABLE_ACL, row, value);
+    for (int i = 0; i < 8; i++)
+      second_old[32 * i +: 32] = random32();
+    table_write(TABLE_SG, row, second_old);
+    write_register(REG_TABLE_ADDR, {12'd0, 4'(TABLE_ACL), 8'd0, 8'(row)});
+    for (int i = 0; i < 8; i++) begin
+      first_written[32 * i +: 32] = random32();
+      write_register(REG_TABLE_DATA0 + 16'(4 * i), first_written[32 * i +: 32]);
+    end
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_cycles(4);
+    write_register(REG_TABLE_CMD, 32'h2);
+    wait_cycles(4);
+    @(negedge clk);
+    axil_rst_n = 1'b0;
+    wait_cycles(10);
+    axil_rst_n = 1'b1;
+    data_cache_reset();
+    wait_cycles(8);
+    read_register(REG_STATUS, status);
+    busy = status[2];
+    if (!busy) begin
+      write_register(REG_TABLE_ADDR, {12'd0, 4'(TABLE_SG), 8'd0, 8'(row)});
+      for (int i = 0; i < 8; i++) begin
+        second_written[32 * i +: 32] = random32();
+        write_register(REG_TABLE_DATA0 + 16'(4 * i), second_written[32 * i +: 32]);
+      end
+      axil_write(REG_TABLE_CMD, 32'h2, 4'hF, response);
+      if (response !== 2'b00)
+        fail($sformatf("TABLE_CMD write after an AXI4-Lite reset during a core reset, with TABLE_BUSY clear: response %0d", response));
+    end else begin
+      write_register(REG_TABLE_CMD, 32'h2, 2'b10);
+      second_written = second_old;
+    end
+    wait_cycles(6);
+    @(negedge clk);
+    axil_rst_n = 1'b0;
+    wait_cycles(10);
+    if (axil_first)
+      axil_rst_n = 1'b1;
+    else
+      rst_n = 1'b1;
+    wait_cycles(6);
+    rst_n = 1'b1;
+    axil_rst_n = 1'b1;
+    model.seed = '{default: 0};
+    model.generation = 0;
+    model.age_timeout = 8'h78;
+    data_cache_reset();
+    wait_core_ready();
+    model.table_write(TABLE_ACL, row, first_written);
+    model.table_write(TABLE_SG, row, second_written);
+    wait_table_idle();
+    table_read(TABLE_ACL, row, value, 0);
+    if (value !== first_written)
+      fail($sformatf("first TABLE_CMD write of two AXI4-Lite resets during a core reset, %s released last: ACL row %0d reads %h, expected %h",
+                     axil_first ? "rst_n" : "axil_rst_n", row, value, first_written));
+    table_read(TABLE_SG, row, value, 0);
+    if (value !== second_written)
+      fail($sformatf("second TABLE_CMD write of two AXI4-Lite resets during a core reset (%s), %s released last: SG row %0d reads %h, expected %h",
+                     busy ? "refused" : "accepted", axil_first ? "rst_n" : "axil_rst_n", row, value, second_written));
+  endtask
+
+  // A TABLE_CMD write taken `delay` clk edges before both resets are first sampled low at one edge S.
+  // Both together do what each does alone: the write is carried out if it was taken at least two
+  // axil_clk edges before the first axil_clk edge after S, and a table command waits for the core.
+  // The rule tables are kept over both resets.
+  task automatic table_command_before_both_resets(int delay);
+    int table_id;
+    int row;
+    int edges;
+    bit carried;
+    longint taken_edge;
+    longint axil_edges[$];
+    bit [255:0] old;
+    bit [255:0] written;
+    bit [255:0] value;
+
+    table_id = delay % 2 == 0 ? TABLE_ACL : TABLE_SG;
+    row = 32 + delay % 4;
+    for (int i = 0; i < 8; i++)
+      old[32 * i +: 32] = random32();
+    table_write(table_id, row, old);
+    for (int i = 0; i < 8; i++) begin
+      written[32 * i +: 32] = random32();
+      write_register(REG_TABLE_DATA0 + 16'(4 * i), written[32 * i +: 32]);
+    end
+    axil_align();
+    axil_awaddr = REG_TABLE_CMD;
+    axil_awvalid = 1'b1;
+    axil_wdata = 32'h2;
+    axil_wstrb = 4'hF;
+    axil_wvalid = 1'b1;
+    axil_bready = 1'b1;
+    taken_edge = -1;
+    for (int i = 0; i < 40 && taken_edge < 0; i++) begin
+      @(negedge clk);
+      if (aw_fire && w_fire)
+        taken_edge = cycle;
+      else if (aw_fire || w_fire)
+        fail("bench: the TABLE_CMD address and data were not taken at one edge");
+    end
+    axil_awvalid = 1'b0;
+    axil_wvalid = 1'b0;
+    repeat (delay) begin
+      @(negedge clk);
+      if (axil_edge)
+        axil_edges.push_back(cycle);
+    end
+    rst_n = 1'b0;
+    axil_rst_n = 1'b0;
+    for (int i = 0; i < 12; i++) begin
+      @(negedge clk);
+      if (axil_edge)
+        axil_edges.push_back(cycle);
+    end
+    axil_bready = 1'b0;
+    rst_n = 1'b1;
+    axil_rst_n = 1'b1;
+    edges = 0;
+    foreach (axil_edges[i])
+      if (axil_edges[i] > taken_edge && axil_edges[i] <= axil_quiet_cycle)
+        edges++;
+    carried = edges >= 2;
+    model.seed = '{default: 0};
+    model.generation = 0;
+    model.age_timeout = 8'h78;
+    data_cache_reset();
+    enable_mirror = 0;
+    enable_known = 0;
+    wait_core_ready();
+    if (carried)
+      model.table_write(table_id, row, written);
+    wait_table_idle();
+    table_read(table_id, row, value, 0);
+    if (value !== (carried ? written : old))
+      fail($sformatf("TABLE_CMD write taken %0d clk edges (%0d axil_clk edges) before the first axil_clk edge after both resets were sampled low at one edge, %s: table %0d row %0d reads %h, expected %h",
+                     axil_quiet_cycle - taken_edge, edges, carried ? "carried out" : "no effect", table_id, row, value,
+                     carried ? written : old));
+  endtask
+
   // AXI4-LITE RESET
   task automatic test_reset_axil();
     bit [31:0] value;
@@ -1848,6 +2007,14 @@
     // table commands accepted during a core reset, then an AXI4-Lite reset, both release orders
     table_command_waiting_over_axil_reset(1);
     table_command_waiting_over_axil_reset(0);
+
+    // a table command before each of two AXI4-Lite resets during one core reset, both release orders
+    table_command_twice_over_axil_reset(1);
+    table_command_twice_over_axil_reset(0);
+
+    // a table command just before both resets, first sampled low at one edge
+    for (int delay = 0; delay < 6; delay++)
+      table_command_before_both_resets(delay);
   endtask
 
   // BACK-PRESSURE

@@ -214,6 +214,21 @@ module xcheck_tb;
     end
   end
 
+  // HELD COMMAND STORE
+  // The valid pair of the held table command survives every reset by design, so four-state
+  // simulation cannot make it known, while silicon starts it from a binary power-up value. It is
+  // held at a value that is no code (XOR 0) from time 0 until four cycles after the resets are
+  // released, and then let go: the check judges everything else, and this pair only from then on.
+  // scripts/xcheck.sh writes the statements for the RTL or the netlist.
+  bit resets_released = 0;
+
+  initial begin
+`include "held_force.svh"
+    wait (resets_released);
+    repeat (4) @(negedge clk);
+`include "held_release.svh"
+  end
+
   // MAIN
   logic [15:0] registers[$];
 
@@ -268,6 +283,8 @@ module xcheck_tb;
       end else
         fail("unknown release order");
     end
+
+    resets_released = 1;
 
     // From the first cycle after the last release, through the FST clear and beyond
     watch(400, "after the reset");
