@@ -486,13 +486,12 @@ case in full, and the testbench checks each first transfer in every run.
    * - ``axil_rst_n``
      - returns CONTROL, AGE_TICK, AGE_TIMEOUT, TABLE_ADDR, TABLE_DATA and STATUS.TABLE_ERROR to their reset
        values, and keeps the hash seeds, GENERATION, AGE_STAMP, the counters and the core's STATUS bits.
-       ENABLE falls to 0, so no new header is taken, while the lookups in flight complete. A table command accepted before
-       the reset is still carried out.
+       ENABLE falls to 0, so no new header is taken, while the lookups in flight complete. A table command
+       accepted before the reset is still carried out, and STATUS.TABLE_BUSY stays set until it has been.
      - ``awready``, ``wready`` and ``arready`` rise at the first ``axil_clk`` edge from edge 2 on (edge 2
        or 3), and the first handshake is at edge 4 or 5
    * - both together
-     - does both, clears the hash seeds and GENERATION, and sets the ``axil_clk`` phase. If both are first
-       sampled low at one edge, a table command that has not finished is dropped
+     - does both, clears the hash seeds and GENERATION, and sets the ``axil_clk`` phase
      - AXI4-Lite as above. ``hdr_ready`` stays low until a write sets CONTROL.ENABLE, then rises in the
        ``clk`` cycle after ``bvalid`` rises for that write
 

@@ -695,7 +695,8 @@ waits for a free cycle of its macro as follows:
   sweep. A write of a key way or of the result row replaces the whole row. An FST table access, also one
   that waited through a core reset, is served after the FST clear has ended.
 
-During a core reset a table command waits and TABLE_BUSY stays set until the reset ends.
+During a core reset a table command waits, and TABLE_BUSY stays set until it has been carried out after
+the reset, also over an AXI4-Lite reset (see Resets).
 
 Configuration
 ~~~~~~~~~~~~~
@@ -749,17 +750,15 @@ the first ``clk`` cycle in which both resets are asserted together may end on an
        reset low is carried out, even if its response is lost.
        A write accepted later has no effect, whatever register it addresses. A TABLE_CMD write so carried
        out whose command is not yet on its macro, because it waits for its issue, for the end of a core
-       reset or for an abandoned command's done, keeps the table, row, data and direction it was accepted
-       with and is issued once the core is out of reset and no abandoned command is unfinished. A table
-       command in progress completes on its macro with the row data it was issued with. The read data of
-       either is discarded. TABLE_BUSY reads 0 after the reset. A new command is accepted then, and it is
-       issued only once the abandoned one has finished, so its done and read data are its own. One
-       abandoned command is kept at a time: a command accepted after the reset and abandoned by a further
-       AXI4-Lite reset while the first still waits is dropped.
+       reset or for an abandoned command's done, is kept with the table, row, data and direction it was
+       accepted with, over any later reset of either domain. It is issued once the core is out of reset
+       and no abandoned command is unfinished, and TABLE_BUSY stays set until it has been carried out, so
+       every table register write until then is refused. A table command in progress completes on its
+       macro with the row data it was issued with, and TABLE_BUSY reads 0 after the reset. The read data
+       of either is discarded. A new command accepted after the reset is issued only once the abandoned
+       one has finished, so its done and read data are its own.
    * - both together
      - Both of the above, and the hash seeds and GENERATION return to 0. A pending bump is cancelled.
-       When both resets are first sampled low at the same ``clk`` edge, as after power-up, a table command
-       that has not finished is dropped.
 
 A domain is in reset from the ``clk`` edge that samples its reset low to the edge that samples it high.
 From the cycle after the first of these edges, ``hdr_ready`` and ``flow_valid`` are low for a core reset,

@@ -207,6 +207,21 @@ The run then writes TABLE_CMD during a core reset, asserts the AXI4-Lite reset 4
 while the core reset stays, releases the two in either order and reads the row back after the FST
 clear. The command must be carried out, since it was accepted long before the AXI4-Lite reset.
 
+Two more cases follow. In the first, a TABLE_CMD write during a core reset is followed by an AXI4-Lite
+reset, then by a second TABLE_ADDR, TABLE_DATA and TABLE_CMD write for another row and a second
+AXI4-Lite reset, with the core reset held throughout and released before or after the AXI4-Lite
+reset. Both rows must hold their new data, unless STATUS.TABLE_BUSY reads 1 before the second command,
+which must then be refused with SLVERR and have no effect. The RTL sets TABLE_BUSY while the first
+command is held, so the second is refused. In the second case, a TABLE_CMD write is taken 0 to 5
+``clk`` edges before both resets are first sampled low at one edge, and must be carried out exactly
+when it was taken at least two ``axil_clk`` edges before E.
+
+On the RTL of commit dc0c2a3 these fail with 6 errors (``signoff run --only bench``, ``reset_axil``):
+the second row of the first case in both release orders, and the second case for writes taken two and
+three ``axil_clk`` edges before E on an ACL and an SG row each. There the held store kept one command
+and accepted the second, and a reset of both domains that started at one edge emptied it. The faults
+``table_command_while_held`` and ``table_command_axil_reset`` put these behaviours back.
+
 The TABLE_CMD checks fail on the RTL of commit 6ce0dab: the six writes whose later half was taken at
 -4, and both commands written during a core reset, leave the old row (``test=reset_axil`` run by
 ``signoff run --only bench`` on that RTL with this bench, 8 errors). On that RTL the command reached the
@@ -343,6 +358,14 @@ The netlist run of ``xcheck.sh`` uses the kit's RVT cell models and an LVT copy 
 because the clock tree has no delay in this simulation. The sequential models keep their specify
 blocks, since their timing checks drive the delayed pins that the flop function reads. With those
 blocks removed every flop stays unknown and the run fails.
+
+The valid pair of the held table command (``u_axil.held_mark_a`` and ``held_mark_b``) survives every
+reset by design, so no reset can make it known in four-state simulation. The testbench forces it to a
+value that is no code from time 0 until four cycles after the last release and then lets it go (the two
+registers in the RTL, their 64 flops in a netlist, whose count the script checks). The check therefore
+does not judge that pair's power-up value, which in silicon is binary and passes for a command with a
+chance of 2^-32. Without the force, ``together`` reads STATUS as ``0000002X`` on the RTL of commit
+f3d88b1 and fails.
 
 We ran the check on the release 1.2 RTL and on release 1.1's final netlist (run 13):
 

@@ -51,6 +51,11 @@ keeps the four-state check defined; the flag and the mark of an accepted command
 that a random power-up value in the gate-level runs from random starts passes for a command with a
 chance of 2^-32. One command is held at a time.
 
+Synthesis did not keep those codes. Each register loads only one constant, so Yosys folded its bits
+into one flop, and run 24's ``6_final.v`` holds ``u_axil.held_mark[28]`` and ``u_axil.command_mark[0]``
+alone. In release 1.4 a power-up value therefore passes for a held command with a chance of one half,
+unless both resets are first sampled low at one edge. Release 1.5 (``13-release-1.5.rst``) mends this.
+
 Run 23: stopped in routing
 --------------------------
 
@@ -262,7 +267,7 @@ What failed or went unchecked
 - Run 23 was stopped in routing; its tree defect is described above and has no sign-off figures.
 - The routed-stage clock figures come from a scratch run of the check on ``5_route.odb`` beside the
   ECO round, with 4 threads; the trim's figure is its own.
-- The held store's power-up behaviour rests on its 32-bit codes in gate-level runs from random starts;
+- The held store's power-up behaviour rests on its valid flag, which synthesis folded to one flop;
   a both-domain reset whose resets are first sampled low at one edge drops a command that has not
   finished, and a second command abandoned while one is held is dropped. The interface document says
   both. No bench run covers the second case.
