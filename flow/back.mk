@@ -66,7 +66,7 @@ final: $(FINAL_STAGE)
 	  -o $(DESIGN_BUILD)/6_final.spef -- \
 	  env FSE_PLATFORM_DIR=$(PLATFORM_DIR) FSE_DB=$(DESIGN_BUILD)/6_final.odb FSE_SPEF=$(DESIGN_BUILD)/6_final.spef \
 	  $(BACK_OPENROAD) -log $(BACK_LOGS)/6_final_spef.log flow/extract.tcl
-	$(if $(filter 1,$(VT_FINAL)),$(STAGE) vt-final -i build/stamps/final-spef.sha -i flow/vt_final.tcl $(BACK_COMMON) \
+	$(if $(filter 1,$(VT_FINAL)),$(STAGE) vt-final -i build/stamps/final-spef.sha -i flow/vt_final.tcl -i flow/clock_trim.tcl $(BACK_COMMON) \
 	  -o $(DESIGN_BUILD)/vt_final_summary.txt -- \
 	  $(BACK_ENV) FSE_SPEF=$(DESIGN_BUILD)/6_final.spef FSE_VT_WRITE=1 \
 	  $(BACK_OPENROAD) -log $(BACK_LOGS)/6_vt_final.log flow/vt_final.tcl)

@@ -6,6 +6,7 @@ set trim_insertion [expr { [info exists ::env(FSE_TRIM_INSERTION)] ? $::env(FSE_
 
 set trim_sizes(ICG) {ICGx2 ICGx3 ICGx4 ICGx5 ICGx5p33DC ICGx6p67DC ICGx8DC}
 set trim_sizes(BUF) {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+set trim_sizes(upper) {BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}  ;# buffers above the leaves
 
 # Sinks as scripts/check_clock_tree.tcl counts them: core_clk clock pins, gates left out, and
 # a register behind the divider counted for axil_clk alone. Each sink is listed under the
@@ -183,25 +184,68 @@ proc trim_parent { inst } {
   return ""
 }
 
-# Insertion: the latest sink's driver and the buffer that feeds it are tried at every size of
-# their kind, with the whole tree timed again for each, and the size that brings the latest sink
-# of the tree earliest is kept, as long as the spread stays within the trim's aim (or within what
-# it was) and no driver newly exceeds the slew bound.
+# A tree buffer above the leaves: every load on its output net is a buffer or a clock gate.
+proc trim_is_upper { inst } {
+  if { ![regexp {^BUF} [[$inst getMaster] getName]] } {
+    return 0
+  }
+  set output [[$inst findITerm Y] getNet]
+  if { $output eq "NULL" } {
+    return 0
+  }
+  set loads 0
+  foreach iterm [$output getITerms] {
+    if { [$iterm isInputSignal] } {
+      if { ![regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]] } {
+        return 0
+      }
+      incr loads
+    }
+  }
+  return [expr { $loads > 0 }]
+}
+
+# The latest leaf's driver, every buffer above it up to the pin, and the leaves and buffers beside
+# each of them on the same net. The tree stage makes every buffer above the leaves a BUFx24, which
+# is slower than a BUFx12f on the long upper wires: in run 24 a BUFx12f at the pin root and on the
+# first level brought the latest sink from 353.7 to 339.0 ps at SS. Drivers of SRAM clock pins and
+# of axil_clk registers are not sinks of the trim, so they are left as they are.
+proc trim_insertion_candidates { by_driver inst } {
+  set candidates [list $inst]
+  set child $inst
+  while { [set parent [trim_parent $child]] ne "" } {
+    foreach iterm [[[$parent findITerm Y] getNet] getITerms] {
+      set other [$iterm getInst]
+      if { ![$iterm isInputSignal] || $other eq $child || [lsearch -exact $candidates $other] >= 0 } {
+        continue
+      }
+      if { [dict exists $by_driver [$other getName]] || [trim_is_upper $other] } {
+        lappend candidates $other
+      }
+    }
+    lappend candidates $parent
+    set child $parent
+  }
+  return $candidates
+}
+
+# Insertion: the candidates above are tried at every size of their kind, with the whole tree timed
+# again for each, and the size that brings the latest sink of the tree earliest is kept, as long as
+# the spread stays within the trim's aim (or within what it was) and no driver newly exceeds the
+# slew bound.
 proc trim_insertion_step { by_driver driver } {
   lassign [trim_spread $by_driver] first - last - slewed
   set spread_bound [expr { max($::trim_aim, $last - $first) }]
   set slewed_count [llength $slewed]
   set best_last $last
   set best ""
-  set candidates [list $::trim_inst($driver)]
-  set parent [trim_parent $::trim_inst($driver)]
-  if { $parent ne "" } {
-    lappend candidates $parent
-  }
-  foreach inst $candidates {
+  foreach inst [trim_insertion_candidates $by_driver $::trim_inst($driver)] {
     set present [[$inst getMaster] getName]
     if { ![regexp {^(ICG|BUF)\S*_ASAP7_75t_(\w)$} $present -> kind vt] } {
       continue
+    }
+    if { [trim_is_upper $inst] } {
+      set kind upper
     }
     foreach size $::trim_sizes($kind) {
       set master [[ord::get_db] findMaster ${size}_ASAP7_75t_$vt]
@@ -251,7 +295,8 @@ proc clock_trim { report } {
   set ::trim_latest_before $last
   set ::trim_changes 0
   set done {}
-  for { set step 0 } { $step < 60 } { incr step } {
+  set changes_at_pass 0
+  for { set step 0 } { $step < 100 } { incr step } {
     lassign [trim_spread $by_driver] first first_driver last last_driver slewed
     set open_slew {}
     foreach driver $slewed {
@@ -266,6 +311,12 @@ proc clock_trim { report } {
     } elseif { $last > $::trim_insertion && [lsearch -exact $done "insertion $last_driver"] < 0 } {
       set end insertion
       set driver $last_driver
+    } elseif { $last > $::trim_insertion && $::trim_changes > $changes_at_pass } {
+      # A size chosen later moves the leaves worked before, so the insertion drivers are worked
+      # again for as long as the last pass changed something.
+      set done [lsearch -all -inline -not -glob $done "insertion *"]
+      set changes_at_pass $::trim_changes
+      continue
     } elseif { $last - $first <= $::trim_aim } {
       break
     } else {

@@ -27,6 +27,25 @@ read_sdc $::env(FSE_SDC)
 set summary_file [open $out_dir/vt_final_summary.txt w]
 set margin 3.0
 
+# CLOCK INSERTION
+# A slower clock buffer delays the capture clock and so mends setup, but in run 24 the swap of a
+# leaf buffer to RVT took core_clk insertion from 354.3 to 360.3 ps at SS. A swap of a cell that
+# drives a clock net is refused when it takes the latest register arrival at SS over the
+# specification's limit and over what it was, and the next best cell on the path is taken.
+source $flow_dir/clock_trim.tcl
+set insertion_limit 350.0
+set clock_sinks [trim_sinks]
+proc core_insertion {} {
+  return [lindex [trim_spread $::clock_sinks] 2]
+}
+proc drives_clock { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK" } {
+      return 1
+    }
+  }
+  return 0
+}
 
 # Worst slack over the design in ps: setup at SS, hold at SS and at FF.
 proc design_worst {} {
@@ -100,6 +119,7 @@ for { set round 0 } { $round < 20 } { incr round } {
   set path [lindex [find_timing_paths -path_delay $side -corner $corner -to [get_pins $endpoint]] 0]
   set cells [candidates $path]
   set present [design_worst]
+  set insertion [core_insertion]
   set best ""
   set best_worst $present
   foreach inst $cells {
@@ -109,7 +129,19 @@ for { set round 0 } { $round < 20 } { incr round } {
     set master [$inst getMaster]
     $inst swapMaster [other_flavour $inst]
     set worst [design_worst]
+    set refused 0
+    if { [drives_clock $inst] } {
+      set swapped_insertion [core_insertion]
+      if { $swapped_insertion > $insertion_limit && $swapped_insertion > $insertion + 0.05 } {
+        summary "round %d: %s to %s refused, core_clk insertion %.1f to %.1f ps" $round [$inst getName] \
+          [[$inst getMaster] getName] $insertion $swapped_insertion
+        set refused 1
+      }
+    }
     $inst swapMaster $master
+    if { $refused } {
+      continue
+    }
     if { $worst > $best_worst + 0.05 } {
       set best $inst
       set best_worst $worst
@@ -126,8 +158,8 @@ for { set round 0 } { $round < 20 } { incr round } {
   summary "round %d: %s %s to %s, worst slack %.1f to %.1f ps (path to %s)" $round [$best getName] \
     $before [[$best getMaster] getName] $present $best_worst $endpoint
 }
-summary "after: setup SS %.1f ps, hold SS %.1f ps, hold FF %.1f ps, %d swaps" \
-  [corner_slack WC max] [corner_slack WC min] [corner_slack BC min] $swaps
+summary "after: setup SS %.1f ps, hold SS %.1f ps, hold FF %.1f ps, %d swaps, core_clk insertion %.1f ps" \
+  [corner_slack WC max] [corner_slack WC min] [corner_slack BC min] $swaps [core_insertion]
 close $summary_file
 if { [info exists ::env(FSE_VT_WRITE)] && $::env(FSE_VT_WRITE) eq "1" } {
   write_db $out_dir/6_final.odb
