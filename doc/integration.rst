@@ -34,11 +34,12 @@ with the Liberty models' data transitions indexed from 5 to 320 ps. The four spa
 hang on ``clknet_4_1__leaf_axil_clk_regs`` in release 1.2. The tables below keep run 13's figures
 unless they name run 15. Release 1.2's own figures are in its run record.
 
-Releases 1.3 and 1.4 are new layouts of the same outline, pin sides, grid and views flow, built by
-``make signoff`` in runs 22 and 24 (``runs/11-release-1.3.rst``, ``runs/12-release-1.4.rst``); neither
-is signed off, since core_clk insertion is over its 350 ps target (360.1 and 360.3 ps at SS). Release
-1.4's RTL keeps a TABLE_CMD write accepted before an AXI4-Lite reset (interface document, Resets) and
-adds 270 AXI4-Lite registers; its scan chains are given under Scan. Tables below that name no later run
+Releases 1.3, 1.4 and 1.5 are new layouts of the same outline, pin sides, grid and views flow, built
+by ``make signoff`` in runs 22, 24 and 25 (``runs/11-release-1.3.rst``, ``runs/12-release-1.4.rst``,
+``runs/13-release-1.5.rst``). Releases 1.3 and 1.4 are not signed off, since core_clk insertion is
+over its 350 ps target (360.1 and 360.3 ps at SS); release 1.5 reads 343.2 ps. Release 1.5's RTL keeps
+every TABLE_CMD write accepted before a reset (interface document, Resets) and has 398 registers for
+it on the AXI4-Lite side; its scan chains are given under Scan. Tables below that name no later run
 keep run 13's figures.
 
 Views
@@ -608,10 +609,10 @@ Scan
 
 Every flop of the function is a scan flop (SDFH, QN only), stitched into 16 chains from ``scan_in[i]``
 to ``scan_out[i]``. Each stage inverts, so a chain of odd length shifts its input out inverted. The
-AXI4-Lite registers form chain 15, and the core flops the other 15, so no shift path crosses between
-the two clock trees. Both clocks come from ``clk``, so the chains need no lockup latch.
+AXI4-Lite registers form chains 14 and 15, and the core flops the other 14, so no shift path crosses
+between the two clock trees. Both clocks come from ``clk``, so the chains need no lockup latch.
 
-.. list-table:: Scan chains, run 24, commit efdd7c0 (``scan_chains.txt`` of the placement)
+.. list-table:: Scan chains, run 25, release 1.5 (``scan_chains.txt`` of the placement)
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -619,23 +620,27 @@ the two clock trees. Both clocks come from ``clk``, so the chains need no lockup
      - Flops each
      - Clock
      - Output
-   * - 0 to 7
-     - 597
+   * - 0 to 12
+     - 639
      - ``core_clk``
      - inverted
-   * - 8 to 14
-     - 596
+   * - 13
+     - 638
      - ``core_clk``
      - as shifted in
-   * - 15
-     - 866
+   * - 14
+     - 496
      - ``axil_clk``
      - as shifted in
+   * - 15
+     - 495
+     - ``axil_clk``
+     - inverted
 
-Chain 15 holds every AXI4-Lite register, the 269 of the table command kept over an AXI4-Lite reset
-among them, so it is the longest chain and sets the shift length.
+The longest chain holds 639 flops and sets the shift length. Chains 14 and 15 hold every AXI4-Lite
+register, the 398 of the held table command and its marks among them.
 
-The 284 spare flops are on no chain. Every input but the clock is tied low, and the shift view leaves
+The 280 spare flops are on no chain. Every input but the clock is tied low, and the shift view leaves
 them out of its case analysis.
 
 ``scan_en`` high selects the scan input of every flop and opens every clock gate. ``scan_mode`` high

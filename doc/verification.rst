@@ -387,4 +387,5 @@ We ran the check on the release 1.2 RTL and on release 1.1's final netlist (run 
 
 Every order ends at the same simulated time on the netlist as on the RTL (798.5 ns for ``together``,
 805.6 ns for the others). Without a reset the AXI4-Lite reads are never answered, so that run
-simulates 3.5 us and takes longer. Release 1.2's final netlist has not been checked yet.
+simulates 3.5 us and takes longer. Release 1.2's final netlist has not been checked yet. On release
+1.5's RTL and final netlist (run 25, ``make signoff``) the check passed 3 of 3 each.
