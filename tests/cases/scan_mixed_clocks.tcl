@@ -1,4 +1,4 @@
-# Bad input for scripts/check_floorplan.tcl: the last core chain (14) and the AXI4-Lite chain (15) cross
+# Bad input for scripts/check_floorplan.tcl: the last core chain and the first AXI4-Lite chain cross
 # over at position 200, so two chains mix the registers of both clocks.
 # FSE_CASE_INPUT is a placed database, FSE_CASE_OUTPUT the database written for the check.
 read_db $::env(FSE_CASE_INPUT)
@@ -39,9 +39,28 @@ proc chain_inputs { block chain } {
   return $inputs
 }
 
+# CHAIN OF EACH CLOCK
+# The stitcher numbers the AXI4-Lite chains after the core ones, and how many there are follows the
+# register count, so a chain's clock is read from its first register.
+set core_chain ""
+set axil_chain ""
+for { set chain 0 } { $chain < 16 } { incr chain } {
+  set name [[[lindex [chain_inputs $block $chain] 0] getInst] getName]
+  if { [string match "u_axil.*" $name] } {
+    if { $axil_chain eq "" } {
+      set axil_chain $chain
+    }
+  } else {
+    set core_chain $chain
+  }
+}
+if { $core_chain eq "" || $axil_chain eq "" } {
+  error "no core chain or no AXI4-Lite chain to cross"
+}
+
 # CROSSED BETWEEN CLOCKS
-set first [lindex [chain_inputs $block 14] 200]
-set second [lindex [chain_inputs $block 15] 200]
+set first [lindex [chain_inputs $block $core_chain] 200]
+set second [lindex [chain_inputs $block $axil_chain] 200]
 set first_net [$first getNet]
 set second_net [$second getNet]
 $first disconnect
