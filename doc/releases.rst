@@ -26,7 +26,8 @@ passed) and then ``signoff run --release`` (30 passed) each ended in SIGNOFF PAS
 database. Run 25 reads 34.82 mW on the workload, setup +4.7, +66.1 and +98.3 ps and hold +27.9, +18.2
 and +4.5 ps at SS, TT and FF, and core_clk insertion of 343.2 ps at SS with 65.8 ps of skew. Commit
 dd477cf, the release commit, makes ``make signoff`` judge the clock limits on the final database
-alone; the tree stage read 402.5 ps before the trim.
+alone; the tree stage read 402.5 ps before the trim. Run 26 built dd477cf from an empty build folder
+(``make release-1.5`` does the same in a worktree) and repeated run 25 exactly, with make status 0.
 
 Release 1.4
 -----------

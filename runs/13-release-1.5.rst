@@ -1,5 +1,5 @@
-Run 25: release 1.5, every table command kept over a reset
-==========================================================
+Runs 25 and 26: release 1.5, every table command kept over a reset
+===================================================================
 
 Release 1.5 mends the two cases in which a TABLE_CMD write accepted before a reset was still lost in
 release 1.4, and lays the block out again with a clock trim that can resize the buffers above the
@@ -196,6 +196,16 @@ did not list ``flow/clock_trim.tcl``; a check's own make read 71e2b9d's, found t
 changed and ran it again on the swapped database, with no swap. The layout picture ``runs/layout.png``
 is run 25's final GDS, and ``runs/run25_worst_paths.txt`` holds the worst setup and hold paths at SS
 and FF from its sign-off run.
+
+Run 26: release 1.5 from its commit
+-----------------------------------
+
+Run 26 ran ``make signoff`` at commit dd477cf from an empty build folder in a worktree of its own, 05:54
+to 08:09, beside run 25's record and release runs and CI. The make run ended with status 0, its
+sign-off run in SIGNOFF PASS (30 passed), and every own check passed on the final database while the
+tree stage printed its 402.5 ps. It repeats run 25 exactly: the routed database, the final DEF and
+netlist are byte-identical, the final SPEF differs only in its date line, and all 96 figures of the
+two sign-off reports are equal.
 
 What failed or went unchecked
 -----------------------------
