@@ -650,7 +650,7 @@ at 1 through shift. The shift view puts the constant of ``scan_en`` on the scan 
 of the port (Checks on the views, Shift in plain OpenSTA), so in shift both test inputs are untimed.
 Shift runs on ``clk`` at 100 MHz, so a full load of 639 cycles takes 6.39 us (release 1.5). Our SDC covers functional
 operation and shift only. Capture with ``scan_mode`` high is not constrained. ``scripts/scan_shift.sh``
-shifts random data through all 16 chains of the final netlist and passed 16 of 16 in run 24.
+shifts random data through all 16 chains of the final netlist and passed 16 of 16 in runs 24 and 25.
 
 Liberty models
 --------------
