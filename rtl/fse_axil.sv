@@ -312,22 +312,31 @@ module fse_axil #(
   // core is tracked across an AXI4-Lite reset, so that the done of an abandoned command is
   // never taken for the next one.
   //
-  // A command that is accepted but not on its macro at the first edge of an AXI4-Lite reset
-  // (waiting for its issue, for the end of a core reset or for an owed done) moves to the held
-  // store with its table, row, data and direction, whatever the other reset does. The store
-  // issues it once the core is out of reset and no done is owed, and holds it until its done,
-  // whose read data is discarded. While a command is held, TABLE_BUSY is set and every table
-  // register write is refused with SLVERR, so the one store keeps every command accepted before
-  // any sequence of resets.
+  // At the first edge of an AXI4-Lite reset, an accepted command moves to one of two stores with
+  // its table, row, data and direction, whatever the other reset does:
+  // - The held store takes a command that is not on its way to its macro (waiting for its issue,
+  //   for the end of a core reset or for an owed done). While it holds one, TABLE_BUSY is set and
+  //   every table register write is refused with SLVERR.
+  // - The abandoned store takes a command in progress, issued with the core out of reset. It does
+  //   not set TABLE_BUSY, so a new command is accepted after the reset; that command waits until
+  //   the abandoned one is done. A core reset that comes before the abandoned command reaches its
+  //   macro drops it in the core, and the store issues it again once that reset ends.
+  // Each store issues its command once the core is out of reset and no done is owed, the abandoned
+  // store first, since its command was accepted first, and holds it until its done, whose read data
+  // is discarded. A command in progress is never held (its reset found the held store empty), and
+  // a command reaches the abandoned store only when issued, which waits for that store to empty,
+  // so neither store is ever asked to take a second command, and every accepted command is kept
+  // over any sequence of resets.
   //
-  // The store's valid flag survives the resets of both domains, so it starts from its power-up
-  // value. It and the mark of an accepted command are each a pair of 32-bit registers whose XOR
+  // The stores' valid flags survive the resets of both domains, so they start from their power-up
+  // values. They and the mark of an accepted command are each a pair of 32-bit registers whose XOR
   // is a code, so that a power-up value passes for a command with a chance of 2^-32 each. Both
   // registers of a pair load a data value at the set, rather than a constant: synthesis keeps
   // every flop of a register that loads data, while it folds a register that only ever loads one
   // constant into a single flop.
   localparam logic [31:0] COMMAND_MARK = 32'h6D2B79C5;
   localparam logic [31:0] HELD_MARK    = 32'h93A4E61B;
+  localparam logic [31:0] ABANDONED_MARK = 32'h5C0E2F87;
 
   logic        command_owed;
   logic        command_issue;
@@ -345,16 +354,33 @@ module fse_axil #(
   logic [3:0]  held_table;
   logic [7:0]  held_row;
   logic [31:0] held_data [8];
+  logic        abandon_keep;
+  logic [31:0] abandoned_mark_a;
+  logic [31:0] abandoned_mark_b;
+  logic        abandoned_valid;
+  logic        abandoned_issued;
+  logic        abandoned_issue;
+  logic        abandoned_clk;
+  logic        abandoned_write;
+  logic [3:0]  abandoned_table;
+  logic [7:0]  abandoned_row;
+  logic [31:0] abandoned_data [8];
 
   assign table_busy     = command_state != COMMAND_IDLE || held_valid;
   assign command_marked = (command_mark_a ^ command_mark_b) == COMMAND_MARK;
   assign held_valid     = (held_mark_a ^ held_mark_b) == HELD_MARK;
-  assign command_issue  = rst_n && command_state == COMMAND_WAITING && !core_reset && !command_owed;
-  assign held_issue     = held_valid && !held_issued && !core_reset && !command_owed;
+  assign abandoned_valid = (abandoned_mark_a ^ abandoned_mark_b) == ABANDONED_MARK;
+  assign abandoned_issue = abandoned_valid && !abandoned_issued && !core_reset && !command_owed;
+  assign held_issue     = held_valid && !held_issued && !abandoned_valid && !core_reset && !command_owed;
+  assign command_issue  = rst_n && command_state == COMMAND_WAITING && !held_valid && !abandoned_valid &&
+                          !core_reset && !command_owed;
   // A command taken off its macro by a core reset is waiting again, even at the edge at which
   // the state still shows it issued.
   assign command_keep   = !rst_n && command_marked &&
                           (command_state == COMMAND_WAITING || (command_state == COMMAND_ISSUED && core_reset));
+  // A command in progress: issued with the core out of reset and not yet done
+  assign abandon_keep   = !rst_n && command_marked && command_state == COMMAND_ISSUED && !core_reset &&
+                          !table_command_done;
 
   always_ff @(posedge axil_clk) begin
     if (!rst_n) begin
@@ -396,13 +422,13 @@ module fse_axil #(
   end
 
   always_ff @(posedge axil_clk) begin
-    table_command_valid <= command_issue || held_issue;
+    table_command_valid <= command_issue || held_issue || abandoned_issue;
   end
 
   always_ff @(posedge axil_clk) begin
     if (core_reset || table_command_done) begin
       command_owed <= 1'b0;
-    end else if (command_issue || held_issue) begin
+    end else if (command_issue || held_issue || abandoned_issue) begin
       command_owed <= 1'b1;
     end
   end
@@ -442,12 +468,52 @@ module fse_axil #(
     end
   end
 
-  assign table_command_write = held_valid ? held_write : command_write;
-  assign table_command_table = held_valid ? held_table : table_id;
-  assign table_command_row   = held_valid ? held_row : table_row;
+  // ABANDONED COMMAND
+  // Valid from the keep to the abandoned command's done. The command is on its way to its macro
+  // at the keep, so it counts as issued until a core reset drops it.
+  always_ff @(posedge axil_clk) begin
+    if (abandon_keep) begin
+      abandoned_mark_a <= command_mark_a;
+      abandoned_mark_b <= command_mark_a ^ ABANDONED_MARK;
+    end else if (abandoned_issued && table_command_done) begin
+      abandoned_mark_b <= abandoned_mark_a ^ ~ABANDONED_MARK;
+    end
+  end
+
+  always_ff @(posedge axil_clk) begin
+    if (abandon_keep) begin
+      abandoned_issued <= 1'b1;
+    end else if (!abandoned_valid || core_reset || table_command_done) begin
+      abandoned_issued <= 1'b0;
+    end else if (abandoned_issue) begin
+      abandoned_issued <= 1'b1;
+    end
+  end
+
+  fse_clk_gate u_abandoned_gate (
+    .clk         (axil_clk),
+    .enable      (abandon_keep),
+    .test_enable (scan_en),
+    .gated_clk   (abandoned_clk)
+  );
+
+  always_ff @(posedge abandoned_clk) begin
+    abandoned_write <= command_write;
+    abandoned_table <= table_id;
+    abandoned_row   <= table_row;
+    for (int n = 0; n < 8; n++) begin
+      abandoned_data[n] <= table_data[n];
+    end
+  end
+
+  // The oldest command drives the port: abandoned, then held, then the accepted one.
+  assign table_command_write = abandoned_valid ? abandoned_write : held_valid ? held_write : command_write;
+  assign table_command_table = abandoned_valid ? abandoned_table : held_valid ? held_table : table_id;
+  assign table_command_row   = abandoned_valid ? abandoned_row : held_valid ? held_row : table_row;
 
   for (genvar n = 0; n < 8; n++) begin : g_command_data
-    assign table_command_data[32*n +: 32] = held_valid ? held_data[n] : table_data[n];
+    assign table_command_data[32*n +: 32] = abandoned_valid ? abandoned_data[n] :
+                                            held_valid ? held_data[n] : table_data[n];
   end
 
   // READ CHANNELS

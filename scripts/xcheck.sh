@@ -102,20 +102,21 @@ if [ -n "$netlist" ]; then
   defines+=(-DXCHECK_NETLIST)
 fi
 
-# HELD COMMAND STORE
-# The valid pair of the held table command (u_axil.held_mark_a and held_mark_b) survives every reset
-# by design, so no reset can make it known in four-state simulation, while in silicon it starts from
-# a binary power-up value. The bench holds it at one that is no code from time 0 until the resets are
-# released; these statements force and release it in the RTL or in each of its 64 netlist flops.
+# COMMAND STORES
+# The valid pairs of the held and the abandoned table command (u_axil.held_mark_a and held_mark_b,
+# u_axil.abandoned_mark_a and abandoned_mark_b) survive every reset by design, so no reset can make
+# them known in four-state simulation, while in silicon they start from a binary power-up value. The
+# bench holds them at one that is no code from time 0 until the resets are released; these statements
+# force and release them in the RTL or in each of their 128 netlist flops.
 force_file=$WORK/held_force.svh
 release_file=$WORK/held_release.svh
 if [ -z "$netlist" ]; then
-  printf '      force dut.u_axil.%s = 32'"'"'h0;\n' held_mark_a held_mark_b > "$force_file"
-  printf '      release dut.u_axil.%s;\n' held_mark_a held_mark_b > "$release_file"
+  printf '      force dut.u_axil.%s = 32'"'"'h0;\n' held_mark_a held_mark_b abandoned_mark_a abandoned_mark_b > "$force_file"
+  printf '      release dut.u_axil.%s;\n' held_mark_a held_mark_b abandoned_mark_a abandoned_mark_b > "$release_file"
 else
-  grep -oE '\\u_axil\.held_mark_[ab]\[[0-9]+\][^ ]*' "$netlist" | sort -u > "$WORK/held_flops.txt"
+  grep -oE '\\u_axil\.(held|abandoned)_mark_[ab]\[[0-9]+\][^ ]*' "$netlist" | sort -u > "$WORK/held_flops.txt"
   count=$(wc -l < "$WORK/held_flops.txt")
-  [ "$count" -eq 64 ] || give_up "$netlist holds $count flops of u_axil.held_mark_a and held_mark_b, not 64"
+  [ "$count" -eq 128 ] || give_up "$netlist holds $count flops of the held and abandoned mark pairs of u_axil, not 128"
   sed 's/^\(.*\)$/      force dut.\1 .QN = 1'"'"'b1;/' "$WORK/held_flops.txt" > "$force_file"
   sed 's/^\(.*\)$/      release dut.\1 .QN;/' "$WORK/held_flops.txt" > "$release_file"
 fi

@@ -1853,6 +1853,71 @@
                      carried ? written : old));
   endtask
 
+  // A TABLE_CMD write of an FST key way, accepted during a core reset, waits for the FST clear that
+  // follows. An AXI4-Lite reset during that clear comes long after the write was accepted, so the
+  // write is carried out, and a second core reset before the clear has ended makes it wait again.
+  // Once the second clear has ended the key way holds the written key. With overlap set, the second
+  // core reset is asserted while the AXI4-Lite reset is still low, so seeds and generation return to 0.
+  task automatic table_command_over_resets_in_fst_clear(bit overlap);
+    int set;
+    longint release_cycle;
+    bit [255:0] written;
+    bit [255:0] value;
+
+    set = 100 + int'(overlap);
+    written = '0;
+    write_register(REG_TABLE_ADDR, {12'd0, 4'(TABLE_KEY0), 8'd0, 8'(set)});
+    for (int i = 0; i < 4; i++) begin
+      written[32 * i +: 32] = random32();
+      write_register(REG_TABLE_DATA0 + 16'(4 * i), written[32 * i +: 32]);
+    end
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_cycles(4);
+    write_register(REG_TABLE_CMD, 32'h2);
+    wait_cycles(4);
+    @(negedge clk);
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    wait_cycles(40);
+    @(negedge clk);
+    axil_rst_n = 1'b0;
+    if (overlap) begin
+      wait_cycles(4);
+      rst_n = 1'b0;
+      wait_cycles(10);
+      axil_rst_n = 1'b1;
+      wait_cycles(4);
+      rst_n = 1'b1;
+    end else begin
+      wait_cycles(10);
+      axil_rst_n = 1'b1;
+      wait_cycles(20);
+      @(negedge clk);
+      rst_n = 1'b0;
+      wait_cycles(10);
+      rst_n = 1'b1;
+    end
+    if (cycle > release_cycle + 200)
+      fail("bench: the resets went past the FST clear");
+    if (overlap) begin
+      model.seed = '{default: 0};
+      model.generation = 0;
+    end
+    model.core_reset();
+    model.age_timeout = 8'h78;
+    data_cache_reset();
+    enable_mirror = 0;
+    enable_known = 0;
+    wait_core_ready();
+    model.table_write(TABLE_KEY0, set, written);
+    wait_table_idle();
+    table_read(TABLE_KEY0, set, value, 0);
+    if (value[127:0] !== written[127:0])
+      fail($sformatf("TABLE_CMD write of FST key way 0 set %0d accepted during a core reset, then an AXI4-Lite reset and a second core reset (%s) during the FST clear: the key way reads %h, expected %h",
+                     set, overlap ? "asserted before the AXI4-Lite reset ends" : "asserted after it", value[127:0], written[127:0]));
+  endtask
+
   // AXI4-LITE RESET
   task automatic test_reset_axil();
     bit [31:0] value;
@@ -2015,6 +2080,10 @@
     // a table command just before both resets, first sampled low at one edge
     for (int delay = 0; delay < 6; delay++)
       table_command_before_both_resets(delay);
+
+    // an FST table command waiting for the FST clear, over an AXI4-Lite reset and a second core reset
+    table_command_over_resets_in_fst_clear(0);
+    table_command_over_resets_in_fst_clear(1);
   endtask
 
   // BACK-PRESSURE

@@ -214,11 +214,12 @@ module xcheck_tb;
     end
   end
 
-  // HELD COMMAND STORE
-  // The valid pair of the held table command survives every reset by design, so four-state
-  // simulation cannot make it known, while silicon starts it from a binary power-up value. It is
-  // held at a value that is no code (XOR 0) from time 0 until four cycles after the resets are
-  // released, and then let go: the check judges everything else, and this pair only from then on.
+  // COMMAND STORES
+  // The valid pairs of the held and the abandoned table command survive every reset by design, so
+  // four-state simulation cannot make them known, while silicon starts them from a binary power-up
+  // value. They are held at a value that is no code (XOR 0) from time 0 until four cycles after the
+  // resets are released, and then let go: the check judges everything else, and these pairs only
+  // from then on.
   // scripts/xcheck.sh writes the statements for the RTL or the netlist.
   bit resets_released = 0;
 
