@@ -21,7 +21,8 @@ SYNTH_DB := $(SYNTH_DIR)/1_synth.odb
 
 .PHONY: signoff-power power-report power-estimate access-count
 .PHONY: platform synth synth-report synth-timing check-slvt check-slvt-selftest floorplan pdn place picture-final \
-  check-floorplan check-place check-place-selftest check-spares check-spares-final check-spares-selftest check-floorplan-selftest picture worst-paths signoff-early signoff-function signoff ci scan-shift scan-shift-selftest xcheck xcheck-final
+  check-floorplan check-place check-place-selftest check-spares check-spares-final check-spares-selftest check-floorplan-selftest picture worst-paths signoff-early signoff-function signoff ci scan-shift scan-shift-selftest xcheck xcheck-final \
+  prove-command-owed prove-command-owed-selftest
 
 define newline
 
@@ -258,6 +259,13 @@ scan-shift-selftest: place
 
 xcheck:
 	bash scripts/xcheck.sh
+
+# Proof that the done owed by the core never decides a table command issue, and its selftest.
+prove-command-owed:
+	bash scripts/prove_command_owed.sh
+
+prove-command-owed-selftest:
+	bash scripts/prove_command_owed.sh --selftest
 
 # The same check on the final netlist, which has the metal-only change in a metal-only release.
 xcheck-final: final

@@ -696,7 +696,8 @@ waits for a free cycle of its macro as follows:
   that waited through a core reset, is served after the FST clear has ended.
 
 During a core reset a table command waits, and TABLE_BUSY stays set until it has been carried out after
-the reset, also over an AXI4-Lite reset (see Resets).
+the reset, also over an AXI4-Lite reset, except for a command that was in progress at an AXI4-Lite reset:
+TABLE_BUSY reads 0 from that reset on, while the command is still carried out (see Resets).
 
 Configuration
 ~~~~~~~~~~~~~
@@ -753,10 +754,12 @@ the first ``clk`` cycle in which both resets are asserted together may end on an
        reset or for an abandoned command's done, is kept with the table, row, data and direction it was
        accepted with, over any later reset of either domain. It is issued once the core is out of reset
        and no abandoned command is unfinished, and TABLE_BUSY stays set until it has been carried out, so
-       every table register write until then is refused. A table command in progress completes on its
-       macro with the row data it was issued with, and TABLE_BUSY reads 0 after the reset. The read data
-       of either is discarded. A new command accepted after the reset is issued only once the abandoned
-       one has finished, so its done and read data are its own.
+       every table register write until then is refused. A table command in progress, issued to the
+       core before the reset and not yet done, is kept too, with the table, row, data and direction it
+       was issued with, over any later reset of either domain: it completes on its macro, and if a core
+       reset comes first it is issued again once the core is out of reset. TABLE_BUSY reads 0 after the
+       reset for it. The read data of either is discarded. A new command accepted after the reset is
+       issued only once the abandoned one has finished, so its done and read data are its own.
    * - both together
      - Both of the above, and the hash seeds and GENERATION return to 0. A pending bump is cancelled.
 

@@ -227,6 +227,25 @@ The TABLE_CMD checks fail on the RTL of commit 6ce0dab: the six writes whose lat
 ``signoff run --only bench`` on that RTL with this bench, 8 errors). On that RTL the command reached the
 waiting state and was dropped at E. The fault ``table_command_axil_reset`` puts that behaviour back.
 
+A last pair of cases writes TABLE_CMD for FST key way 0 of set 100 (101 in the second) during a core
+reset, so that after the release the command is issued and waits in the FST write engine for the clear.
+At 40 cycles after the release an AXI4-Lite reset of 10 cycles follows, and a second core reset of 10
+cycles comes either 20 cycles after the AXI4-Lite release or 4 cycles after the AXI4-Lite reset fell,
+before the first clear has ended. After the second clear the key way must read the written key. On the
+RTL of commit 3c64dda (release 1.5) the key way reads 0 in the first of them (``signoff run --only
+bench``, ``reset_axil``, 14 of 15): the AXI4-Lite reset took the issued command as in progress, only
+the FST's own pending register held it, and the second core reset cleared that. On commit d70b619 the
+abandoned store keeps it and the bench passes 15 of 15. The fault ``table_command_in_progress_dropped``
+(no abandoned store) puts that behaviour back, and ``reset_axil`` fails on it.
+
+Not caught by the bench, listed: the patch ``tests/faults/table_command_before_abandoned.patch`` lets a
+new command issue before the abandoned one is done. It shows only when a core reset has dropped the
+abandoned command and a new one waits when the core leaves reset: both then issue at one edge, and one
+done ends both. No bench run makes that sequence, and ``signoff run --only faults`` with the patch
+entered read "no item of bench:run/test=reset_axil went from pass to fail" (commit d70b619's RTL), so
+it is not a ``[[fault]]`` of the configuration. The proof ``make prove-command-owed`` fails on it (its
+selftest), and the bench is locked, so the gap stays open.
+
 The checks were seen to fail on scratch copies of the RTL. The seed check fails on the RTL before commit
 f605553 (six writes, each with its later half at -2). The counter check fails when the clear pulse is still
 raised at E. The bump check fails when the bump request is still raised at E, and when the reset holds
@@ -264,9 +283,18 @@ only in scan mode. The two survivors of the previous draw are now caught:
 - Mutant 2, ``u_core_reset.stage[1]`` stuck at 1, makes the core leave reset one cycle early, so
   ``hdr_ready`` is first high at edge 258 instead of 259. The interface document now gives the exact
   edge, and ``test=reset_core`` fails on it.
-- Mutant 97, the clear of ``command_owed`` in ``fse_axil`` inverted, lets a command issued after an
-  AXI4-Lite reset take the done of the one the reset cut off. Case 7 of ``test=reset_axil`` fails on
-  it.
+- Mutant 97, the clear of ``command_owed`` in ``fse_axil`` inverted, let a command issued after an
+  AXI4-Lite reset take the done of the one the reset cut off, and case 7 of ``test=reset_axil`` failed
+  on it until commit d70b619.
+
+Since commit d70b619, mutant 97 survives (run of ``signoff run --only coverage,mutants,faults`` on that
+RTL: mutants pass, 2 of 2 items, with survivor 97 in the control draw; the tool's proof did not decide
+it). The abandoned store now keeps the command that the reset cut off, and a new command waits for that
+store to empty, so the owed done no longer decides any issue: ``make prove-command-owed`` proves that
+every issue condition already implies that no done is owed. That the mutant then changes no output,
+from a start of zeros as the tool's proofs take it, is reasoning on that proof: the mutant's flag is
+set only by a done and an issue at one edge, which the proved properties and the assumption that a done
+answers a command on its way exclude. It is not proved by a tool, and no bench run can catch it.
 
 Faults
 ------
@@ -349,6 +377,14 @@ Own checks
 - ``scripts/xcheck.sh``: four-state simulation in Icarus Verilog, no control output unknown after
   reset in each release order. It runs on ``rtl/`` (``make xcheck``) or, with ``--netlist``, on a
   netlist (``make xcheck-final`` on ``6_final.v``), and fails with ``--skip-reset`` on either.
+- ``scripts/prove_command_owed.sh`` (``make prove-command-owed``): a k-induction proof with SymbiYosys
+  (``tests/formal/command_owed.sby``) on ``fse_axil`` alone that ``command_owed``, the done owed by the
+  core, equals "a command is on its way to its macro" as the accepted command, the held store and the
+  abandoned store each record it, that at most one of them has a command on its way, and that every
+  issue condition already implies that no done is owed. It assumes the power-up reset of both domains
+  with both stores' valid pairs at no code, and a done only while a command is on its way; every other
+  input is free. ``--selftest`` runs a bounded search of 30 cycles on a copy with the fault
+  ``table_command_before_abandoned``, which must find a failing trace.
 - ``scripts/scan_shift.sh``: shifts random data through all 16 chains of a netlist and checks each
   chain's length and polarity. It fails on the copy made by ``tests/cases/scan_broken_chains.tcl``.
 
@@ -359,12 +395,13 @@ because the clock tree has no delay in this simulation. The sequential models ke
 blocks, since their timing checks drive the delayed pins that the flop function reads. With those
 blocks removed every flop stays unknown and the run fails.
 
-The valid pair of the held table command (``u_axil.held_mark_a`` and ``held_mark_b``) survives every
-reset by design, so no reset can make it known in four-state simulation. The testbench forces it to a
-value that is no code from time 0 until four cycles after the last release and then lets it go (the two
-registers in the RTL, their 64 flops in a netlist, whose count the script checks). The check therefore
-does not judge that pair's power-up value, which in silicon is binary and passes for a command with a
-chance of 2^-32. Without the force, ``together`` reads STATUS as ``0000002X`` on the RTL of commit
+The valid pairs of the held and the abandoned table command (``u_axil.held_mark_a`` and
+``held_mark_b``, ``u_axil.abandoned_mark_a`` and ``abandoned_mark_b``) survive every reset by design,
+so no reset can make them known in four-state simulation. The testbench forces them to a value that is
+no code from time 0 until four cycles after the last release and then lets them go (the four registers
+in the RTL, their 128 flops in a netlist, whose count the script checks). The check therefore does not
+judge those pairs' power-up values, which in silicon are binary and pass for a command with a chance of
+2^-32 each. Without the force, ``together`` reads STATUS as ``0000002X`` on the RTL of commit
 f3d88b1 and fails.
 
 We ran the check on the release 1.2 RTL and on release 1.1's final netlist (run 13):

@@ -71,6 +71,8 @@ start signoff-function signoff_step --only lock,design,bench,coverage,mutants -j
 # CHECKS OF OUR OWN CHECKS
 step check-slvt-selftest make --no-print-directory check-slvt-selftest
 step xcheck bash scripts/xcheck.sh
+step prove-command-owed bash scripts/prove_command_owed.sh
+step prove-command-owed-selftest bash scripts/prove_command_owed.sh --selftest
 
 # FLOW THROUGH PLACEMENT AND CHECKS OF THE PLACED DESIGN
 # The place step builds the design once. Each check then runs with -o place, so that it neither

@@ -139,3 +139,8 @@ fails = "bench:run/test=reset_axil"
 [[fault]]
 patch = "tests/faults/table_command_while_held.patch"
 fails = "bench:run/test=reset_axil"
+
+# A table command in progress at an AXI4-Lite reset not kept, so a later core reset loses it
+[[fault]]
+patch = "tests/faults/table_command_in_progress_dropped.patch"
+fails = "bench:run/test=reset_axil"
