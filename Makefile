@@ -167,7 +167,7 @@ include flow/back.mk
 
 # EARLIER RELEASES
 # Each is built from its own commit, checked out as a worktree under build/releases with its own
-# build folder: releases 1.0, 1.1, 1.3, 1.4 and 1.5 by make signoff, release 1.2 by make release-1.2, which
+# build folder: releases 1.0, 1.1 and 1.3 to 1.6 by make signoff, release 1.2 by make release-1.2, which
 # takes release 1.1's final database from bdc3bad in the same way and adds the metal-only ECO.
 RELEASE_COMMIT_1.0 := 914c985aa8f49e9f9fbba8627aa3f32d2e04b159
 RELEASE_COMMIT_1.1 := bdc3bad2cd8b5f1735fb683acfc770db35967147
@@ -175,15 +175,17 @@ RELEASE_COMMIT_1.2 := e5609ffe8a288831f0e1b7e15f5da066a4b49a8b
 RELEASE_COMMIT_1.3 := a2889c7ddcedf0ef73d42fc3c797cc2cb7711b47
 RELEASE_COMMIT_1.4 := efdd7c0758883c0b13c68dc5d756e56336521c69
 RELEASE_COMMIT_1.5 := dd477cfcd8ed4144923da068608d44eca1079465
+RELEASE_COMMIT_1.6 := 4e1ab7069cac3ce5105807ab7d8bc2d615679b76
 RELEASE_TARGET_1.0 := signoff
 RELEASE_TARGET_1.1 := signoff
 RELEASE_TARGET_1.2 := release-1.2
 RELEASE_TARGET_1.3 := signoff
 RELEASE_TARGET_1.4 := signoff
 RELEASE_TARGET_1.5 := signoff
+RELEASE_TARGET_1.6 := signoff
 
-.PHONY: release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 release-1.5
-release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 release-1.5: release-%:
+.PHONY: release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 release-1.5 release-1.6
+release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 release-1.5 release-1.6: release-%:
 	rm -rf $(BUILD)/releases/$*
 	git -C $(CURDIR) worktree prune
 	mkdir -p $(BUILD)/releases/$*/build

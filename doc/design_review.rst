@@ -135,11 +135,16 @@ sign-off faults check requires the named bench run to fail on it.
      - A table command already passed to the core was undefined if one domain alone was reset: lost on a
        core reset, and written with reset data or ended by a late done after an AXI4-Lite reset.
      - medium
-     - Already handled: a command cut off by a core reset is issued again, the units hold the row data
-       from the issue, and a new command waits for the done owed by the abandoned one.
+     - Handled at the review: a command cut off by a core reset is issued again, the units hold the row
+       data from the issue, and a new command waits for the done owed by the abandoned one. Not handled
+       until commit d70b619: a command issued with the core running and cut off by an AXI4-Lite reset was
+       lost to a core reset that came before it reached its macro. It now moves to the abandoned store
+       of ``fse_axil``, which issues it again after such a core reset, without setting TABLE_BUSY.
      - ``test=reset_core``: core reset at 6 offsets and AXI4-Lite reset at 12 offsets during a trie write.
-       ``test=reset_axil``: a bucket read issued while the done of a cut-off trie read is still owed.
-       Fault ``r15_command_lost``
+       ``test=reset_axil``: a bucket read issued while the done of a cut-off trie read is still owed,
+       and an FST key-way write over an AXI4-Lite reset and a second core reset during the FST clear
+       (fails on release 1.5's RTL). Faults ``r15_command_lost``, ``table_command_in_progress_dropped``.
+       The order of a new command behind a dropped abandoned one: ``make prove-command-owed`` only
 
 At commit 93effdc every bench run named above passes, the four-state simulation passes with each release
 order (``scripts/xcheck.sh``), placement at SS is within 5% of the period (-8.3 ps), and the SLVT check passes

@@ -34,12 +34,13 @@ with the Liberty models' data transitions indexed from 5 to 320 ps. The four spa
 hang on ``clknet_4_1__leaf_axil_clk_regs`` in release 1.2. The tables below keep run 13's figures
 unless they name run 15. Release 1.2's own figures are in its run record.
 
-Releases 1.3, 1.4 and 1.5 are new layouts of the same outline, pin sides, grid and views flow, built
-by ``make signoff`` in runs 22, 24 and 25 (``runs/11-release-1.3.rst``, ``runs/12-release-1.4.rst``,
-``runs/13-release-1.5.rst``). Releases 1.3 and 1.4 are not signed off, since core_clk insertion is
-over its 350 ps target (360.1 and 360.3 ps at SS); release 1.5 reads 343.2 ps. Release 1.5's RTL keeps
-every TABLE_CMD write accepted before a reset (interface document, Resets) and has 398 registers for
-it on the AXI4-Lite side; its scan chains are given under Scan. Tables below that name no later run
+Releases 1.3 to 1.6 are new layouts of the same outline, pin sides, grid and views flow, built by
+``make signoff`` in runs 22, 24, 25 and 27 (``runs/11-release-1.3.rst`` to ``runs/14-release-1.6.rst``).
+Releases 1.3 and 1.4 are not signed off, since core_clk insertion is over its 350 ps target (360.1 and
+360.3 ps at SS); release 1.5 reads 343.2 ps and release 1.6 330.7 ps. Release 1.6's RTL keeps every
+TABLE_CMD write accepted before a reset, a command in progress at an AXI4-Lite reset included
+(interface document, Resets), and has 732 registers for it on the AXI4-Lite side (the held and the
+abandoned store, 334 each, and the accepted command's mark, 64); its scan chains are given under Scan. Tables below that name no later run
 keep run 13's figures.
 
 Views
@@ -612,7 +613,7 @@ to ``scan_out[i]``. Each stage inverts, so a chain of odd length shifts its inpu
 AXI4-Lite registers form chains 14 and 15, and the core flops the other 14, so no shift path crosses
 between the two clock trees. Both clocks come from ``clk``, so the chains need no lockup latch.
 
-.. list-table:: Scan chains, run 25, release 1.5 (``scan_chains.txt`` of the placement)
+.. list-table:: Scan chains, run 27, release 1.6 (``scan_chains.txt`` of the placement)
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -629,18 +630,18 @@ between the two clock trees. Both clocks come from ``clk``, so the chains need n
      - ``core_clk``
      - as shifted in
    * - 14
-     - 496
-     - ``axil_clk``
-     - as shifted in
-   * - 15
-     - 495
+     - 663
      - ``axil_clk``
      - inverted
+   * - 15
+     - 662
+     - ``axil_clk``
+     - as shifted in
 
-The longest chain holds 639 flops and sets the shift length. Chains 14 and 15 hold every AXI4-Lite
-register, the 398 of the held table command and its marks among them.
+The longest chain holds 663 flops and sets the shift length. Chains 14 and 15 hold every AXI4-Lite
+register, the 732 of the two table command stores and the command mark among them.
 
-The 280 spare flops are on no chain. Every input but the clock is tied low, and the shift view leaves
+The 268 spare flops (run 27's final netlist) are on no chain. Every input but the clock is tied low, and the shift view leaves
 them out of its case analysis.
 
 ``scan_en`` high selects the scan input of every flop and opens every clock gate. ``scan_mode`` high
@@ -648,9 +649,9 @@ holds the divider's gate open, so ``axil_clk`` follows ``clk`` and chain 15 shif
 must be 0 in functional operation, where the func SDC holds them by case analysis, and both must be held
 at 1 through shift. The shift view puts the constant of ``scan_en`` on the scan flops' SE pins instead
 of the port (Checks on the views, Shift in plain OpenSTA), so in shift both test inputs are untimed.
-Shift runs on ``clk`` at 100 MHz, so a full load of 639 cycles takes 6.39 us (release 1.5). Our SDC covers functional
+Shift runs on ``clk`` at 100 MHz, so a full load of 663 cycles takes 6.63 us (release 1.6). Our SDC covers functional
 operation and shift only. Capture with ``scan_mode`` high is not constrained. ``scripts/scan_shift.sh``
-shifts random data through all 16 chains of the final netlist and passed 16 of 16 in runs 24 and 25.
+shifts random data through all 16 chains of the final netlist and passed 16 of 16 in runs 24, 25 and 27.
 
 Liberty models
 --------------

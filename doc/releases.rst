@@ -1,21 +1,41 @@
 Releases
 ========
 
-Sopris-FSE has been released six times, each from one commit whose sign-off run (``--release``) ended
+Sopris-FSE has been released seven times, each from one commit whose sign-off run (``--release``) ended
 in SIGNOFF PASS. Release 1.0 is the first signed-off layout. Release 1.1 keeps its RTL and adds spare
 cells and new hand-off views. Release 1.2 changes the specification in two places, through the RTL and a
 metal-only ECO on release 1.1's final database. Release 1.3 takes release 1.2's RTL with SRAM clock
 gates into a new layout for power. Release 1.4 mends the loss of a table command at an AXI4-Lite reset
-and lays the block out again. Release 1.5 keeps every table command over any sequence of resets and
-trims the clock tree's upper buffers. Releases 1.0 to 1.2 and 1.5 are signed off. Releases 1.3 and 1.4
-are not: the project's own clock check reads core_clk insertion over its 350 ps target in both, and the
-design is signed off only when the sign-off command and the project's own checks all pass.
+and lays the block out again. Release 1.5 keeps a waiting table command over any sequence of resets and
+trims the clock tree's upper buffers. Release 1.6 keeps a table command in progress at an AXI4-Lite
+reset too, so every accepted command is kept over any sequence of resets. Releases 1.0 to 1.2, 1.5 and
+1.6 are signed off. Releases 1.3 and 1.4 are not: the project's own clock check reads core_clk
+insertion over its 350 ps target in both, and the design is signed off only when the sign-off command
+and the project's own checks all pass.
+
+Release 1.6
+-----------
+
+Release 1.6 keeps a TABLE_CMD write that release 1.5 could still lose: a command issued to the core
+with the core running, cut off by an AXI4-Lite reset and then caught by a core reset before it reached
+its macro. At the AXI4-Lite reset such a command now moves to a second store, the abandoned store, which
+issues it again after that core reset; it does not set TABLE_BUSY, and a new command waits for it
+(commit d70b619; interface document, Resets and Table access). Every TABLE_CMD write accepted before a
+reset is then carried out, whatever resets follow. Run 27 built d70b619 from an empty build folder with
+``make signoff`` (``runs/14-release-1.6.rst``); its sign-off run failed ``faults`` (two patches no
+longer applied, remade in 5bd5976) and ``record`` (figures moved with the store). On the same database
+at 5bd5976, ``signoff run --record`` and then ``signoff run --release`` each ended in SIGNOFF PASS (29 passed, then 30 passed with ``record`` 18 of 18).
+Run 27 reads 35.06 mW on the workload, setup +7.5, +65.6 and +92.8 ps and hold +27.0, +17.1 and +5.9
+ps at SS, TT and FF, and core_clk insertion of 330.7 ps at SS with 64.5 ps of skew. The release commit
+4e1ab70 holds the recorded figures; its layout stages read the same files as d70b619's.
 
 Release 1.5
 -----------
 
-Release 1.5 keeps every TABLE_CMD write accepted before a reset. While a command is held over an
-AXI4-Lite reset, TABLE_BUSY stays set and further table register writes are refused, and a reset of
+Release 1.5 keeps a TABLE_CMD write accepted before a reset if it is not yet on its way to its macro
+at an AXI4-Lite reset; a command issued with the core running and cut off by an AXI4-Lite reset is lost
+to a core reset that comes before its macro access (mended in release 1.6). While a command is held
+over an AXI4-Lite reset, TABLE_BUSY stays set and further table register writes are refused, and a reset of
 both domains no longer empties the store (commit f3d88b1; interface document, Resets). The store's
 valid flag and the command mark are pairs of 32-bit registers, since synthesis had folded release 1.4's
 constant codes into one flop each. The ECO round's clock trim now tries every buffer above the latest

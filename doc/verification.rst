@@ -254,8 +254,9 @@ the request instead of clearing it, which bumps a second time after a write take
 Mutants
 -------
 
-We ran the mutants check of the sign-off tool with its default draw on the RTL of commit f605553, the
-last RTL change, and the present bench. No mutant survives.
+We ran the mutants check of the sign-off tool with its default draw on the RTL of commit d70b619, the
+last RTL change, and the present bench (run 27's sign-off run). One mutant of the control draw
+survives, 97; the check passes its bars.
 
 .. list-table::
    :header-rows: 1
@@ -270,7 +271,7 @@ last RTL change, and the present bench. No mutant survives.
      - 1
      - 1
    * - Control logic
-     - 20 of 20
+     - 19 of 20 (survivor 97)
      - 2
      - 0
 
@@ -278,7 +279,7 @@ The three mutants proved to change no output are 5 (``count == 3'd0`` stuck at 0
 ``fse_rule``), 98 (``rst_n`` stuck at 1 in the reset of ``generation_bump_request``, since the slave
 carries out no write while it is in reset) and 102 (``clearing`` stuck at 1 in the logic of
 ``clear_pointer``). Mutant 17 (the test pin of a clock gate stuck at 0) is set aside, because it shows
-only in scan mode. The two survivors of the previous draw are now caught:
+only in scan mode. Two survivors of an earlier draw were caught by then:
 
 - Mutant 2, ``u_core_reset.stage[1]`` stuck at 1, makes the core leave reset one cycle early, so
   ``hdr_ready`` is first high at edge 258 instead of 259. The interface document now gives the exact
@@ -302,7 +303,7 @@ Faults
 Each design-review case whose bench test was seen to fail has a patch in ``tests/faults`` that puts the
 failing behaviour back into a copy of the RTL. It is entered as a ``[[fault]]`` in
 ``signoff/sopris_fse.toml`` with the bench run that must fail. We ran ``signoff run
-signoff/sopris_fse.toml --only design,bench,faults,mutants``, and the bench catches all 12.
+signoff/sopris_fse.toml --only design,bench,faults,mutants`` at first, and the bench caught all 12; in run 27's ``signoff run --record`` it catches all 21 of the configuration.
 
 .. list-table::
    :header-rows: 1

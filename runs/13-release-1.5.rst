@@ -221,3 +221,7 @@ What failed or went unchecked
 - The trim's trial figures on run 24's databases come from scratch sessions that were not kept.
 - The metal ECO scripts (``eco/``) were not run on run 25's layout; DRT-1231 on their incremental
   route stays as release 1.3 left it.
+- Found after release: a table command issued with the core running and cut off by an AXI4-Lite reset
+  was still lost to a core reset that came before its macro access, so release 1.5 did not keep every
+  accepted command (the locked bench's later ``reset_axil`` fails on its RTL; mended in release 1.6,
+  ``14-release-1.6.rst``).
