@@ -27,7 +27,9 @@ longer applied, remade in 5bd5976) and ``record`` (figures moved with the store)
 at 5bd5976, ``signoff run --record`` and then ``signoff run --release`` each ended in SIGNOFF PASS (29 passed, then 30 passed with ``record`` 18 of 18).
 Run 27 reads 35.06 mW on the workload, setup +7.5, +65.6 and +92.8 ps and hold +27.0, +17.1 and +5.9
 ps at SS, TT and FF, and core_clk insertion of 330.7 ps at SS with 64.5 ps of skew. The release commit
-4e1ab70 holds the recorded figures; its layout stages read the same files as d70b619's.
+4e1ab70 holds the recorded figures; its layout stages read the same files as d70b619's. Run 28 built
+it from an empty build folder (a worktree moved to 4e1ab70 from 5bd5976 during routing) and repeated
+run 27's layout exactly, with make status 0 and SIGNOFF PASS.
 
 Release 1.5
 -----------

@@ -1,5 +1,5 @@
-Run 27: release 1.6, a table command in progress kept over a later core reset
-=============================================================================
+Runs 27 and 28: release 1.6, a table command in progress kept over a later core reset
+======================================================================================
 
 Release 1.6 mends the last case in which a TABLE_CMD write accepted before a reset was lost in release
 1.5, and lays the block out again. Run 27 ran ``make signoff`` from an empty build folder in a git
@@ -202,13 +202,25 @@ of 6 within 0.5 ps.
 The layout picture ``runs/layout.png`` is run 27's final GDS, and ``runs/run27_worst_paths.txt``
 holds the worst setup and hold paths at SS and FF from its sign-off run.
 
+Run 28: release 1.6 from its commit
+-----------------------------------
+
+Run 28 ran ``make signoff`` from an empty build folder in a worktree of its own, 13:59 to 16:00,
+beside run 27's record and release runs and two CI runs. The worktree started at 5bd5976 and was moved
+during routing to the release commit 4e1ab70, which changes only ``runs/signoff.csv``, so its sign-off
+stage read the recorded figures of release 1.6. The make run ended with status 0, its sign-off run in
+SIGNOFF PASS (30 passed, ``record`` 18 of 18), and every own check passed on the final database while
+the tree stage printed its 370.0 ps. It repeats run 27: the placed, tree, routed and final databases,
+the final DEF and netlist are byte-identical, the final SPEF differs only in its date line, the GDS
+differs in 1,002 bytes from the library header's date on (not traced further), and 95 of the 96
+figures of the two sign-off reports are equal; the other is the bench's simulation time.
+
 What failed or went unchecked
 -----------------------------
 
 - ``make signoff`` at d70b619 failed ``faults`` and ``record`` as described; the record and release runs
-  are on 5bd5976. Run 28, ``make signoff`` from an empty build folder in a worktree started at 5bd5976 and moved to
-  the release commit 4e1ab70 (which changes only ``runs/signoff.csv``) during routing, had not ended
-  when this record was written.
+  are on 5bd5976. Run 28 repeats the layout at the release commit (below), but ``make release-1.6``
+  itself was not run.
 - The tree-stage clock check reads 370.0 ps of insertion at SS, over the limit that the final database
   meets.
 - The locked bench does not make a new command meet an abandoned one that a core reset dropped; the
